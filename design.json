@@ -106,6 +106,7 @@
       "+test=reset_length",
       "+test=apb",
       "+test=egress",
+      "+test=egress +seed=2",
       "+test=ppm_fast",
       "+test=ppm_slow",
       "+test=hops"

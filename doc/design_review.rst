@@ -264,21 +264,18 @@ showed no fault.
        bank, that bank serves both ports, and the fuller-list preference
        delays the shorter list.
      - serious
-     - Open. Reads of a bank were taken to keep up with its writes at up to
-       997 per mille, so that the delay lasts only until the backlogs are
-       equal. The egress run passes with its first seed, but with seeds 2 to
-       8 this section drops packets of conforming streams (first error
-       ``eg0 stream 111 order 40 left before order 39``), and still does at
-       968 per mille. Probes in the bench show the cause: a port choosing
-       alone takes the bank away from the other port's packet, so with packet
-       boundaries a few words apart each port locks onto one bank, and at each
-       change both ports take turns word by word on one bank while the other
-       bank stands idle. Bank reads fall to 0.89 per cycle against 0.99 with
-       seed 1. A scheduler change (wait for the other port's packet to end,
-       alternate banks when choosing alone) passed seeds 1 to 8 and all runs
-       in a copy, but is not applied, because the RTL is frozen for this
-       layout.
-     - egress (seed 1 passes; seeds 2 to 8 fail and are not in the run list)
+     - Fixed after the RTL freeze, on the failing bench seeds. With seeds 2
+       to 8 the egress run dropped packets of conforming streams (first error
+       ``eg0 stream 111 order 40 left before order 39``). Probes in the bench
+       showed the cause: a port choosing alone kept away from the other
+       port's bank, so with packet boundaries a few words apart each port
+       locked onto one bank, and at each change both ports took turns word by
+       word on one bank while the other stood idle (0.89 bank reads per cycle
+       against 0.99 with seed 1). The scheduler now alternates a port's banks
+       when it chooses alone or the pairings tie, and a port about to start a
+       packet waits for the other port's packet to end instead of taking
+       turns. Seeds 1 to 8 of the egress run pass.
+     - egress, egress with seed 2
    * - C5
      - Reload of the expected number. With AGE_LIMIT below the delay
        difference between the rings, a split stream skips on age on both

@@ -559,7 +559,8 @@ Where requests meet
    * - Two egress ports wanting one bank
      - Both ports are scheduled together, on different banks whenever the
        ready packets allow, the fuller ready list first. When both must read
-       one bank, they take turns word by word, and each port's words keep
+       one bank, a port starting a packet waits for the other's packet to
+       end, and otherwise they take turns word by word. Each port's words keep
        their order.
    * - Arrival and departure on one descriptor
      - Both pass the one read-modify-write pipeline in turn, and each sees the

@@ -620,11 +620,17 @@ Egress scheduling
 Each egress port has a ready list per bank, holding the streams whose next
 departure sits at a queue head in that bank. Each cycle both ports are
 scheduled together, so that they read different banks whenever the ready
-packets allow, preferring the fuller lists. A port reads one whole packet from
-one bank, one word per cycle. When both ports must read one bank, they take
-turns word by word. If one port were simply given priority, both ports would
-often want one bank while the other bank stood idle. An egress port with four
-equal streams then drops to about two thirds of its rate and fills its slots.
+packets allow, preferring the fuller lists. Where both pairings fill equally,
+or a port chooses alone while the other is reading, the port alternates
+between its banks from one packet to the next. A port reads one whole packet
+from one bank, one word per cycle. When both ports must read one bank and both
+are inside a packet, or both are starting one, they take turns word by word. A
+port about to start a packet waits instead until the other port's packet ends,
+so that the packets of both ports start together again and the next choice can
+put them on different banks. If one port were simply given priority, both
+ports would often want one bank while the other bank stood idle. An egress
+port with four equal streams then drops to about two thirds of its rate and
+fills its slots.
 A read reaches the egress port's output register four cycles after its grant
 and returns its credit a cycle later, so five words are in flight at full
 rate. Each egress port holds them in four skid entries and its output

@@ -138,7 +138,6 @@ module reorder_scheduler (
   logic [1:0] take_bank;
   logic [1:0] room;
   logic [1:0] reading;
-  logic [1:0] busy_bank;
   logic [1:0] current_bank;
   logic [4:0] current_slot [2];
   logic [2:0] current_last [2];
@@ -147,7 +146,6 @@ module reorder_scheduler (
     for (int port = 0; port < 2; port++) begin
       room[port] = (3'(tail_q[port] - read_q[port]) < 3'd2) && (3'(tail_q[port] - free_q[port]) < 3'd4);
       reading[port] = (read_q[port] != tail_q[port]);
-      busy_bank[port] = entry_bank_q[port][2'(tail_q[port] - 3'd1)];
       current_bank[port] = entry_bank_q[port][read_q[port][1:0]];
       current_slot[port] = entry_slot_q[port][read_q[port][1:0]];
       current_last[port] = entry_last_q[port][read_q[port][1:0]];
@@ -156,11 +154,15 @@ module reorder_scheduler (
 
   // SELECTION
   // Both ports are served together so that they read different banks whenever the
-  // offers allow, and the fuller list is preferred where the choice is free.
+  // offers allow, and the fuller list is preferred where the choice is free. A port
+  // choosing alone, or a tie, alternates between its banks. Keeping away from the bank
+  // of the other port would lock the two ports onto one bank each and starve a stream.
   logic [1:0] offer_a;
   logic [1:0] offer_b;
   logic [1:0] fuller_a_q;          // bank A list of the port holds at least as many
   logic       first_pairing_q;     // port 0 on bank A and port 1 on bank B fills more
+  logic       pairing_equal_q;     // both pairings fill the same
+  logic [1:0] last_bank_q;         // bank of the packet each port took last
   logic [1:0] need;
 
   always_comb begin
@@ -174,8 +176,8 @@ module reorder_scheduler (
     take_bank = '0;
     if (need[0] && need[1]) begin
       if (offer_a[0] && offer_b[0] && offer_a[1] && offer_b[1]) begin
-        take_bank[0] = !first_pairing_q;
-        take_bank[1] = first_pairing_q;
+        take_bank[0] = pairing_equal_q ? !last_bank_q[0] : !first_pairing_q;
+        take_bank[1] = !take_bank[0];
       end else if (!offer_b[0]) begin
         take_bank[0] = 1'b0;
         take_bank[1] = offer_b[1];
@@ -189,7 +191,7 @@ module reorder_scheduler (
     end else begin
       for (int port = 0; port < 2; port++) begin
         if (offer_a[port] && offer_b[port]) begin
-          take_bank[port] = reading[1 - port] ? !busy_bank[1 - port] : !fuller_a_q[port];
+          take_bank[port] = reading[1 - port] ? !last_bank_q[port] : !fuller_a_q[port];
         end else begin
           take_bank[port] = !offer_a[port];
         end
@@ -205,31 +207,44 @@ module reorder_scheduler (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_pairing_q <= 1'b1;
+      pairing_equal_q <= 1'b0;
       fuller_a_q <= '1;
+      last_bank_q <= '0;
     end else begin
       first_pairing_q <= (7'(count_q[0]) + 7'(count_q[3])) >= (7'(count_q[1]) + 7'(count_q[2]));
+      pairing_equal_q <= (7'(count_q[0]) + 7'(count_q[3])) == (7'(count_q[1]) + 7'(count_q[2]));
       for (int port = 0; port < 2; port++) begin
         fuller_a_q[port] <= (count_q[2*port] >= count_q[2*port + 1]);
+        if (take[port]) begin
+          last_bank_q[port] <= take_bank[port];
+        end
       end
     end
   end
 
   // BANK ARBITRATION
-  // When both ports need one bank, they take turns word by word.
+  // When both ports need one bank, they take turns word by word. A port about to start
+  // a packet waits instead for the other port's packet to end, so that the packets of
+  // both ports start together again. Turns alone keep the offset between the ports, and
+  // every later change of bank then costs a turn-taking packet.
   logic [1:0] want;
   logic [1:0] grant;
   logic [1:0] last_word;
+  logic [1:0] starting;
   logic       conflict;
+  logic       alternate;
   logic       turn_q;
 
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       want[port] = reading[port] && ((credit_q[port] != '0) || egress_credit[port]);
       last_word[port] = (index_q[port] == current_last[port]);
+      starting[port] = (index_q[port] == 3'd0);
     end
     conflict = want[0] && want[1] && (current_bank[0] == current_bank[1]);
-    grant[0] = want[0] && (!conflict || !turn_q);
-    grant[1] = want[1] && (!conflict || turn_q);
+    alternate = conflict && (starting[0] == starting[1]);
+    grant[0] = want[0] && (!conflict || (alternate ? !turn_q : starting[1]));
+    grant[1] = want[1] && (!conflict || (alternate ? turn_q : starting[0]));
   end
 
   // PORT STATE
@@ -247,7 +262,7 @@ module reorder_scheduler (
         credit_q[port] <= CREDITS;
       end
     end else begin
-      if (conflict) begin
+      if (alternate) begin
         turn_q <= !turn_q;
       end
       for (int port = 0; port < 2; port++) begin

@@ -55,9 +55,15 @@ or a failing test. At freeze:
   north-east notch from (1,967.42, 1,289.28) um to the box's corner; the L die is
   6.298 mm2 and the L core 6.18 mm2, at 46% starting utilization.
 
-Two review findings already call for RTL changes after the freeze: the reorder reload must
-drop packets queued before it (review row C7), and joint egress scheduling drops packets of
-conforming streams with other bench seeds (review row C4).
+RTL changes after the freeze, each with its reason:
+
+- The joint egress scheduler (rtl/reorder_scheduler.sv) dropped packets of conforming streams
+  with bench seeds 2 to 8 (design review, row C4). A port choosing alone now alternates its
+  banks, and a port about to start a packet waits for the other port's packet to end. The
+  egress run passes with seeds 1 to 8, and the run list gains the egress run with seed 2.
+
+Review row C7 (the reorder reload must drop packets queued before it) still calls for an RTL
+change.
 
 ## What is closed and what is open
 
