@@ -87,12 +87,14 @@ $(eval $(call stage,cts,$(call stage_odb,place),flow/tree.tcl))
 $(eval $(call stage,shift,$(call stage_odb,cts),flow/tree.tcl constraints/shift.sdc))
 $(eval $(call stage,groute,$(call stage_odb,shift),flow/tree.tcl))
 $(eval $(call stage,droute,$(call stage_odb,groute),flow/tree.tcl))
-$(eval $(call stage,final,$(call stage_odb,droute),flow/tree.tcl))
+$(eval $(call stage,eco,$(call stage_odb,droute),flow/tree.tcl flow/route.tcl flow/extract.tcl))
+$(eval $(call stage,antenna,$(call stage_odb,eco),flow/tree.tcl flow/route.tcl))
+$(eval $(call stage,final,$(call stage_odb,antenna),flow/tree.tcl))
 
 floorplan: $(call stage_odb,scan)
 place: $(call stage_odb,place)
 cts: $(call stage_odb,cts)
-route: $(call stage_odb,droute)
+route: $(call stage_odb,antenna)
 
 # GDS
 # KLayout streams the final DEF with the cells' and SRAMs' layouts. Its technology file names

@@ -14,6 +14,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
 detailed_placement
 optimize_mirroring
+global_connect
 # check_placement stops the stage on any violation.
 check_placement -verbose
 
