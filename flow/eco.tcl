@@ -100,5 +100,4 @@ set_placement_padding -masters $tie_master -left 0 -right 0
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
-detailed_route_retry -output_drc $stage_dir/drc.rpt -verbose 1
-save_stage $::env(STAGE_OUTPUT)
+route_detailed $::env(STAGE_OUTPUT) $stage_dir/drc.rpt

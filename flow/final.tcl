@@ -4,6 +4,9 @@ source flow/tree.tcl
 load_tree_stage $::env(STAGE_INPUT)
 set stage_dir $::env(STAGE_DIR)
 
+# ANTENNAS LEFT
+puts "antenna nets: [check_antennas -report_file $stage_dir/antenna.rpt]"
+
 # METAL FILL
 density_fill -rules $::env(FLOW_HOME)/platforms/sky130hd/fill.json
 global_connect

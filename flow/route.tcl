@@ -1,15 +1,33 @@
-# Detailed route that survives DRT-1231. In a later session some untouched pins find no access
-# point beside their own existing wires; those nets lose their wires and the route runs again.
-proc detailed_route_retry {args} {
+# Detailed route in a session of its own, which writes the stage's database. In a later session
+# some untouched pins find no access point beside their existing wires (DRT-1231), and a session
+# that has failed so keeps the partial route. So this session keeps the unrouted database, takes
+# the wires off the nets of the failing pins and starts a new routing session.
+proc route_detailed {output drc_report} {
     set block [ord::get_db_block]
+    set input $::env(STAGE_DIR)/unrouted.odb
+    set ::env(ROUTE_INPUT) $input
+    set ::env(ROUTE_OUTPUT) $output
+    set ::env(ROUTE_DRC) $drc_report
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
-        set failed [catch {tee -variable output [list detailed_route {*}$args]} message]
-        if {!$failed} {
+        file delete $output
+        write_db $input
+        set channel [open "|openroad -exit -no_init -threads $::threads flow/route_session.tcl 2>@1" r]
+        set text ""
+        while {[gets $channel line] >= 0} {
+            puts $line
+            append text $line \n
+        }
+        if {![catch {close $channel}] && [file exists $output]} {
+            file delete $input
+            set channel [open $drc_report]
+            set count [regexp -all -- {violation type:} [read $channel]]
+            close $channel
+            puts "router violations left: $count"
             return
         }
-        set pins [regexp -all -inline -- {Pin (\S+) does not have access point} $output]
-        if {$message ne "DRT-1231" || ![llength $pins]} {
-            error $message
+        set pins [regexp -all -inline -- {Pin (\S+) does not have access point} $text]
+        if {![llength $pins]} {
+            error "detailed route failed: [lrange [split [string trim $text] \n] end-5 end]"
         }
         foreach {- pin} $pins {
             set slash [string last / $pin]
