@@ -89,12 +89,15 @@ $(eval $(call stage,groute,$(call stage_odb,shift),flow/tree.tcl))
 $(eval $(call stage,droute,$(call stage_odb,groute),flow/tree.tcl))
 $(eval $(call stage,eco,$(call stage_odb,droute),flow/tree.tcl flow/route.tcl flow/route_session.tcl flow/extract.tcl))
 $(eval $(call stage,antenna,$(call stage_odb,eco),flow/tree.tcl flow/route.tcl flow/route_session.tcl))
-$(eval $(call stage,final,$(call stage_odb,antenna),flow/tree.tcl))
+$(eval $(call stage,ties,$(call stage_odb,antenna),flow/tree.tcl flow/route.tcl flow/route_session.tcl))
+$(eval $(call stage,eco2,$(call stage_odb,ties),flow/eco.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl flow/extract.tcl))
+$(eval $(call stage,antenna2,$(call stage_odb,eco2),flow/antenna.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
+$(eval $(call stage,final,$(call stage_odb,antenna2),flow/tree.tcl))
 
 floorplan: $(call stage_odb,scan)
 place: $(call stage_odb,place)
 cts: $(call stage_odb,cts)
-route: $(call stage_odb,antenna)
+route: $(call stage_odb,antenna2)
 
 # GDS
 # KLayout streams the final DEF with the cells' and SRAMs' layouts. Its technology file names

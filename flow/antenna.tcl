@@ -5,6 +5,21 @@ source flow/route.tcl
 load_tree_stage $::env(STAGE_INPUT)
 set stage_dir $::env(STAGE_DIR)
 
+# CLOCK TRUNK
+# The routed trunk, at twice the width and spacing, came out of antenna repair open at its
+# buffer's output pin (DRT-0206, and an open at sign-off). It is routed again here at the
+# default rule, before the antennas are counted.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "default rule and new wires for [$net getName]"
+    }
+}
+
 # ANTENNAS
 # One round of diodes and another detailed route. The filler decaps are cells, not spacers, so
 # remove_fillers leaves them and the diodes find no room: every filler instance is taken out

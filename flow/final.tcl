@@ -7,8 +7,10 @@ set stage_dir $::env(STAGE_DIR)
 # ANTENNAS LEFT
 puts "antenna nets: [check_antennas -report_file $stage_dir/antenna.rpt]"
 
-# METAL FILL
-density_fill -rules $::env(FLOW_HOME)/platforms/sky130hd/fill.json
+# SUPPLIES
+# Metal fill is left to the chip. The stream's layer map puts fill on the drawing layers'
+# datatype 28, not on the kit's fill layers (36/28 for met1 and so on), and sign-off then finds
+# the database's fill missing from the GDS.
 global_connect
 check_supplies
 save_stage $::env(STAGE_OUTPUT)

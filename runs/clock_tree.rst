@@ -91,6 +91,28 @@ left the SRAMs on the builder's macro tree.
 
 ``-balance_levels`` gave the same tree as the kept run without it, so it was dropped.
 
+Two more trees were built on the placed database of the same flow, without repair, to see
+where the skew comes from (``make check-clock-tree`` on each, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree settings
+     - clk_core insertion (ns)
+     - skew ss / ff (ns)
+   * - 20 sinks, 80 um, repeaters 500 um, ``-balance_levels``
+     - 5.47
+     - 2.03 / 0.77
+   * - 40 sinks, 150 um, ``-sink_clustering_levels 2 -balance_levels``
+     - 5.32
+     - 1.88 / 0.73
+
+Neither helped. The spread is inside the register tree itself: on the kept tree the worst
+path's launch register hangs off a level-5 buffer driving 24 leaf buffers (0.96 ns) and a leaf
+of 40 sinks (0.71 ns), the capture register off one driving 6 (0.43 ns) and a leaf of 19
+(0.33 ns). The builder's branches end with unequal numbers of clusters where the register
+density is uneven.
+
 Kept run
 --------
 

@@ -84,14 +84,59 @@ iterations, in 44 minutes (DRT-0267)::
 
     [INFO DRT-0199]   Number of violations = 0.
 
-The database was saved before antenna repair (``build/flow/droute/first_route.odb``). The
-router's antenna check then found 1,194 nets and 1,521 pins over the ratio::
+The router's antenna check then found 1,194 nets and 1,521 pins over the ratio::
 
     [INFO ANT-0002] Found 1194 net violations.
     [INFO ANT-0001] Found 1521 pin violations.
 
 ``repair_antennas`` wanted diodes for 1,831 of them, and legalization could not place 630 of
-the diodes (``DPL-0036``), even with the fillers removed. The stage stopped there, so the
-final stage, GDS, views and sign-off have not run. The next run has to leave room for diodes
-beside the crowded pins (the south SRAM channel and the clusters of the reorder unit), or
-break the long nets with jumpers first (``repair_antennas -jumper_only``), before diodes.
+the diodes (``DPL-0036``). The cause was the fillers: ``remove_fillers`` takes out only the
+spacer cells (fill_1, fill_2), and the decaps that ``filler_placement`` put in are core cells,
+so they stayed and left no room (145,376 decap_12 alone). The antenna stage now removes every
+filler instance before the diodes go in and puts fillers back after them. Detailed routing
+became a stage of its own, followed by an ECO stage and the antenna stage.
+
+Repair on the extracted route
+-----------------------------
+
+The eco stage extracts the detailed route in two sessions (max RC for the slow corner, min RC
+for the fast one), reads both SPEF files and repairs on them. On the routed database of the
+flow of commit 476b03f (RTL of commit 4cb1a7a):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - cells changed
+   * - extracted route, before repair
+     - -2.899
+     - -2,063
+     - +0.026
+     -
+   * - after ``repair_design`` (244 slew, 36 capacitance violations)
+     - -1.449
+     - -505
+     -
+     - 196 resized, 22 buffers
+   * - after ``repair_timing -setup`` and hold repair
+     - +0.050
+     - 0
+     - +0.053
+     - 243 resized, 1 buffer, 2 clones, 12 hold buffers
+
+Most of the loss on the route was a few long nets driven by small cells, which
+``repair_design`` finds only with real wires. Nets that repair touches keep no parasitics
+until they are routed again, so these figures are before the reroute; the views and sign-off
+time the rerouted layout. Unchanged cells are locked while the 451 changed ones are
+legalized, and the 1,156 nets on changed cells lose their wires and are routed again.
+
+A detailed route in a later session stops on ``DRT-1231`` for a few pins that were not
+touched (here the RESET_B pins of two sdfrtp_1 flops, with the same two in every session on
+this database). A route retried in the failed session kept its partial wires and ended with
+4,386 shorts that the router did not touch again. The route now runs in a session of its own
+from a saved unrouted database; on ``DRT-1231`` the failing pins' nets lose their wires and a
+new session starts. With the two nets unrouted, the ECO route went from 9,367 violations after
+the first iteration to 0 (25 minutes for the stage).

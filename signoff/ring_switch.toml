@@ -41,6 +41,13 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock domain"
 
 # CLOCK-DOMAIN CROSSINGS
+# Placed first, so that it takes these crossings before the qualified entries below.
+[[crossing]]
+scheme = "other"
+from = ["u_apb_regs.apb_slverr", "u_apb_regs.request_wdata", "u_cam*.u_pixel_writer.gen_entry[*].stored"]
+to = ["scan_out*"]
+reason = "the last flop of a scan chain drives its scan_out port, which nothing reads in functional mode; the tester reads it in shift mode, where one clock drives every chain"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.acknowledge", "u_apb_regs.request", "u_cam*.u_packet_builder.read_gray", "u_cam*.u_pixel_writer.write_gray", "u_rx_fifo_a.write_binary_q[3]", "u_rx_fifo_a.write_gray_q", "u_rx_fifo_b.write_binary_q[3]", "u_rx_fifo_b.write_gray_q"]
