@@ -140,3 +140,35 @@ this database). A route retried in the failed session kept its partial wires and
 from a saved unrouted database; on ``DRT-1231`` the failing pins' nets lose their wires and a
 new session starts. With the two nets unrouted, the ECO route went from 9,367 violations after
 the first iteration to 0 (25 minutes for the stage).
+
+Antennas
+--------
+
+The antenna stage removes every filler instance (294,661 on that database), inserts diodes
+with five iterations of ``repair_antennas`` at a 30% ratio margin, puts the fillers back and
+routes again in a new session. On the ECO database of the frozen RTL, 1,176 nets were over the
+ratio before repair; the repair inserted 9,014 diodes and 95 jumpers, and the route ended with
+no violations after one retry (``DRT-1231`` on one more RESET_B pin). Sign-off still found 34
+nets over the ratio on met3, the worst at 1,189 against 400. A second antenna stage now follows
+the second ECO round.
+
+The same repair on the layout of the current RTL stopped the route with ``DRT-0206`` on the
+clk_core trunk net, and on the frozen RTL's layout sign-off found that net open at the trunk
+buffer's output (``clk_core_trunk_net24730 is in 2 pieces``). The trunk had been routed at
+twice the width and spacing. The antenna stage now takes the rule off and routes the trunk
+again at the default rule before counting antennas.
+
+Ties and second ECO round
+-------------------------
+
+Synthesis leaves one tie cell for each constant. The SRAM write masks then hang on a wire of up
+to 3 mm, and sign-off measured 3.4 ns slew on them at ss_100C_1v60. The ties stage gives each
+load a tie cell of its own (``repair_tie_fanout``, 225 cells on the current RTL's layout) and
+routes their nets again.
+
+One ECO round predicted +0.050 ns, but sign-off measured -1.236 ns at ss_100C_1v60 on the
+frozen RTL's layout: the cells that the round resized were timed with no wire on their nets.
+The worst path after it runs from ``u_reorder.u_free_list_b.free_q[25]`` through a
+``nor2_8`` driving 239 fF and a ``buf_4`` driving 14 enables of
+``u_reorder.u_writer_b.slot_sequence``, with the launch clock 0.38 ns later than the capture
+clock. A second ECO round (eco2) repairs on the extraction of the first round's routing.

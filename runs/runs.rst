@@ -99,3 +99,23 @@ otherwise, and the scan controls free.
      - 0 router violations; 1,194 antenna nets
      - not read
      - routing.rst
+   * - ECO, antennas and first sign-off
+     - frozen RTL, flow of commit 8876cd3
+     - eco, antenna, final, GDS, views; sign-off in groups
+     - -1.236 at sign-off (ECO predicted +0.050)
+     - -145.8
+     - met (sign-off, every mode and corner)
+     - n/a
+     - 0 router violations; 34 antenna nets; deck clean, trunk open
+     - not read
+     - signoff.rst
+   * - two ECO rounds, full sign-off
+     - commit 1980026 RTL, flow of commit e32f63d
+     - final, GDS, views; every sign-off check in groups
+     - -0.065 at sign-off
+     - -0.065
+     - +0.034 (sign-off, every mode and corner)
+     - 455 one-track overflows at global route
+     - deck clean, LVS clean, 0 router violations, 7 antenna nets
+     - 1,156,000 (cells with fillers, sign-off placement)
+     - signoff.rst

@@ -30,7 +30,7 @@ step signoff signoff run signoff/ring_switch.toml --out build/signoff/full
 grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" build/signoff_steps/signoff.log | sed 's/^/      /'
 
 # OWN CHECKS
-step floorplan make check-floorplan CHECK_ODB=build/flow/final/ring_switch.odb
+step floorplan make check-floorplan CHECK_ODB=build/flow/place/ring_switch.odb
 step floorplan-bad make check-floorplan-bad
 step reset-xcheck make reset-xcheck
 step scan-shift make check-scan-shift

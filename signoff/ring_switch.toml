@@ -44,7 +44,7 @@ reason = "lockup latches where a scan chain changes clock domain"
 # Placed first, so that it takes these crossings before the qualified entries below.
 [[crossing]]
 scheme = "other"
-from = ["u_apb_regs.apb_slverr", "u_apb_regs.request_wdata", "u_cam*.u_pixel_writer.gen_entry[*].stored"]
+from = ["u_apb_regs.apb_slverr", "u_cam*.u_pixel_writer.gen_entry[*].stored"]
 to = ["scan_out*"]
 reason = "the last flop of a scan chain drives its scan_out port, which nothing reads in functional mode; the tester reads it in shift mode, where one clock drives every chain"
 

@@ -1,0 +1,120 @@
+Sign-off runs
+=============
+
+The first full layouts went through ``signoff run`` in groups, each with its own output
+folder, so that the long checks (drc, lvs) ran beside the others. Slacks are the command's
+own, on its fresh extraction, in both modes at ss_100C_1v60 (max RC), tt_025C_1v80 and
+ff_n40C_1v95 (min RC).
+
+Frozen RTL, one ECO round
+-------------------------
+
+Layout of the frozen RTL (commit 4cb1a7a), flow of commit 8876cd3 (stages through eco,
+antenna and final, with metal fill). The groups took 10 to 43 minutes each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - what failed
+   * - gatesim, equiv, size, structure, placement, grid, macros, power, ir, corners,
+       constrained, exceptions, sdc
+     - pass
+     -
+   * - rtl
+     - fail
+     - 10,801 of 22,192 registers and txa_valid, txb_valid differ; 231 RTL registers have no
+       partner, all of them bits of unpacked arrays (``flags [2]``, ``stored``, ``slot_sequence``)
+   * - crossings
+     - fail
+     - scan_out[6] and scan_out[7] take a clk_pix and a pclk register at the ends of two chains
+   * - slack
+     - fail
+     - setup -1.236 ns at ss_100C_1v60 in func, 665 endpoints, TNS -145.8 ns; hold met
+       everywhere (worst +0.059 ns)
+   * - electrical
+     - fail
+     - 417 pins over the slew limit at ss, worst the SRAM write masks at 3.44 ns on one tie
+       cell; 27 pins over capacitance
+   * - clocks
+     - fail
+     - clock-pin slew at tt 393 ps (limit 150) on 6,898 of 22,231 pins; port skew clk_core
+       0.558 ns (limit 0.5, one register) and, in shift mode, 3.08 ns (limit 1.2)
+   * - parasitics, routing, lvs
+     - fail
+     - the clk_core trunk net is open at its buffer's output
+   * - antenna
+     - fail
+     - 34 nets over the ratio on met3 (worst 1,189 against 400)
+   * - drc, lvs
+     - fail
+     - the database's metal fill is missing from the GDS (layers 36/28 to 59/28); the deck
+       itself found no violation
+   * - goals, record
+     - fail
+     - run in a group without the bench figures, and with no runs/signoff.csv yet
+
+The worst setup path at ss_100C_1v60::
+
+    Startpoint: u_reorder.u_free_list_b.free_q[25]$_DFF_PN1_
+    Endpoint: u_reorder.u_writer_b.slot_sequence[279]$_DFFE_PP_
+       4  171.8572    1.2276    0.9620    6.7911 ^ _060431_/Y (sky130_fd_sc_hd__inv_2)
+       6  239.2092    1.3458    1.2914   15.6636 ^ _064692_/Y (sky130_fd_sc_hd__nor2_8)
+      14  155.2934    0.6735    1.2694   16.9331 ^ place15422/X (sky130_fd_sc_hd__buf_4)
+                                          -1.2362   slack (VIOLATED)
+
+Each failure led to a flow change: a second ECO round on the extraction of the first
+(runs/routing.rst), one tie cell for each constant load, the trunk routed again at the default
+rule, a second antenna round, and no metal fill in the block. The scan-out crossings got a
+``[[crossing]]`` entry of scheme ``other``. The clock-pin slew and the shift-mode port skew
+need a new clock tree and are open.
+
+Current RTL, two ECO rounds
+---------------------------
+
+Layout of commit 1980026's RTL (the egress scheduler fix), flow of commit e32f63d: stages
+droute, eco, antenna, ties, eco2, antenna2 and final, without metal fill. Picture:
+runs/layout.png (met1 blue, met2 red, met3 green, met4 gold).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure
+   * - lock, design, bench, goals
+     - pass
+     - throughput 996 per mille, latency 10 cycles, 12 of 12 runs
+   * - gatesim, equiv, rtl, size, structure, crossings
+     - pass
+     - 82,454 synthesized cells
+   * - placement, macros, grid, routing, power, ir, drc, lvs
+     - pass
+     - 160 mW; drc 42 minutes, lvs 20 minutes
+   * - corners, parasitics, sdc, constrained, exceptions
+     - pass
+     -
+   * - slack
+     - fail
+     - setup -0.065 ns at ss_100C_1v60 on one endpoint; hold +0.034 ns worst
+   * - electrical
+     - fail
+     - 954 pins over slew at ss (SRAM din 2.42 ns), 21 over capacitance
+   * - clocks
+     - fail
+     - clock-pin slew 412 ps at tt (limit 150); shift-mode port skew 3.07 ns (limit 1.2)
+   * - antenna
+     - fail
+     - 7 nets, six on SRAM din pins
+   * - coverage, mutants
+     - pass
+     - run by CI on this RTL (97.9% lines, 95.1% branches, 90% and 90% mutants)
+
+The extraction before the second ECO round read -0.331 ns (TNS -1.36 ns), against -1.802 ns
+before the first. The rtl check, which failed on the frozen RTL's layout with every unmatched
+register a bit of an unpacked array, passes on this one; the cause of that failure was not
+looked into further. The own checks on this database: scan shift passes (8 chains, 2,778 to
+2,779 flops), hold buffers pass, clock tree fails (clk_core 4.95 ns insertion and 1.83 ns
+skew at ss, clk_pix 0.91 ns skew; clk_rxa and clk_rxb are also reported without a tree because
+the check counts an antenna diode on the port net as a sink, a fault of the check).

@@ -8,40 +8,35 @@ and delivers it on two egress ports. It is one flat block in sky130_fd_sc_hd wit
 SRAM macros, an 80 MHz core clock, four more asynchronous clocks and a scan shift mode, on an
 L-shaped outline whose north-east notch holds the ring PHY.
 
-![Placed ring_switch](runs/placed.png)
+![Routed ring_switch](runs/layout.png)
 
-The picture is the placed L floorplan from the place stage of the flow of commit 1643996
-(runs/trial_placement.rst): outline, notch, macros and pins.
+The picture is the routed layout of the flow of commit e32f63d on the RTL of commit 1980026
+(runs/signoff.rst).
 
 ## Status
 
-The design is **not signed off**. It is placed on the L floorplan, has its clock trees and is
-detail-routed with no router violations, but antenna repair stopped (630 diodes could not be
-placed), so the fill, GDS, hand-off views and the first full sign-off run have not run yet (`make signoff` builds and runs them). RTL is frozen (see below). Figures
-name the commit or run that made them; run records are in runs/.
+The design is **not signed off**. It is routed, streamed to GDS and has its hand-off views;
+every sign-off check has run on this layout (in groups, runs/signoff.rst), and drc, lvs,
+routing, ir, gatesim, equiv and rtl pass. Four checks fail and are listed in signoff/pending.
+Figures name the commit or run that made them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ring throughput at full load | at least 995 per mille | 996 | bench `workload`, commit 4cb1a7a |
-| through latency, nothing inserted | at most 11 core cycles | 10 | bench `through`, commit 4cb1a7a |
-| bench runs passing | 11 of 11 | 11 of 11 | `make test`, commit 4cb1a7a |
-| coverage | 90% of lines and branches | 97.9% of lines, 95.3% of branches | `signoff run --only coverage`, commit 4cb1a7a tree |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `signoff run --only mutants`, commit 4cb1a7a tree |
-| no control output unknown after reset | none | none in 480 samples | `make reset-xcheck`, commit 7d1efdc |
-| standard cells | about 37,000 (ceiling 74,000) | 81,890 synthesized, 22,227 flip-flops | synthesis of commit 12736d1 (same count this session) |
-| starting utilization on the L | 46% | 46% (L core 6.18 mm2, box 3,279 x 2,342 um) | floorplan stage, runs/trial_placement.rst |
-| placed setup slack at ss_100C_1v60 | within 5% of each period | clk_core +0.404 ns, TNS 0 | place stage of commit 1643996, runs/trial_placement.rst |
-| setup and hold after the clock tree | met | +0.032 ns setup (ss), +0.135 ns hold (both corners), placement parasitics | cts stage, runs/clock_tree.rst |
-| clock insertion delay | at most 3.5 ns per domain and corner | clk_core 5.05 ns at ss (others 0.83 to 2.55 ns) | `make check-clock-tree` on the cts stage, runs/clock_tree.rst |
-| clock skew | at most 0.6 ns | clk_core 1.63 ns at ss, 0.64 ns at ff; clk_pix 0.77 ns at ss | same |
-| hold buffers | under 8% of cell area | 2.66% (3,004 buffers, both modes) | `make check-hold-buffers` on the groute stage of commit 714b737 |
-| scan chains | 8, shift through each | 8 chains of 2,778 to 2,779 flops, each shifts through | `make check-scan-shift` on the global and cts stages |
-| setup and hold on the global route | met | -2.712 ns setup (TNS -2,027 ns), -0.065 ns hold | groute stage of commit 714b737, runs/routing.rst |
-| setup and hold in both modes, all corners, extracted | met | not run yet | |
-| static IR drop | 3% per rail | not run yet | |
-| router violations | none | 0 after detailed routing | droute stage of commit 476b03f, runs/routing.rst |
-| antennas | none | 1,194 nets over the ratio before repair; repair stopped | same |
-| DRC, LVS | clean | not run yet | |
+| ring throughput at full load | at least 995 per mille | 996 | bench `workload`, commit 1980026 |
+| through latency, nothing inserted | at most 11 core cycles | 10 | bench `through`, commit 1980026 |
+| bench runs passing | 12 of 12 | 12 of 12 | `signoff run --only bench`, commit 1980026 |
+| coverage | 90% of lines and branches | 97.9% of lines, 95.1% of branches | `signoff run --only coverage`, commit 1980026 tree |
+| mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | `signoff run --only mutants`, commit 1980026 tree |
+| standard cells | about 37,000 (ceiling 74,000) | 82,454 synthesized | sign-off `size`, commit 1980026 |
+| setup at ss_100C_1v60, extracted | met | -0.065 ns, one endpoint | sign-off `slack`, flow of e32f63d |
+| hold, both modes, every corner | met | +0.034 ns worst | same |
+| clock insertion and skew | 3.5 ns, 0.6 ns | clk_core 4.95 ns and 1.83 ns at ss | `make check-clock-tree`, same layout |
+| clock-pin slew at tt | 150 ps | 412 ps | sign-off `clocks` |
+| hold buffers | under 8% of cell area | pass | `make check-hold-buffers`, same layout |
+| scan chains | 8, shift through each | 8 of 2,778 to 2,779 flops, pass | `make check-scan-shift`, same layout |
+| static IR drop | 3% per rail | pass | sign-off `ir` |
+| DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
+| antennas | none | 7 nets | sign-off `antenna` |
 
 ## RTL freeze
 
@@ -80,19 +75,17 @@ Closed:
   insertion delay and skew, IR feed points.
 
 Open:
-- clk_core misses the insertion-delay and skew limits, and clk_pix the skew limit at the slow
-  corner (runs/clock_tree.rst). The SRAM clock pins sit on the tree builder's macro tree,
-  not on the register tree as planned.
-- Timing on the global route misses by 2.7 ns (TNS -2,027 ns): placement parasitics, on
-  which repair runs, underestimate the routed wires by roughly 1.4 times (runs/routing.rst).
-  Repair on routed parasitics made no progress at this size.
-- Antenna repair after detailed routing stopped (DPL-0036, 630 diodes not placed), so fill,
-  GDS, the views and the full sign-off run in both modes are not done. The global route leaves 453 one-track overflows at the south SRAM pins.
-- The cell count is more than twice the plan's estimate (22,000 flip-flops);
-  `RING_BUFFER_DEPTH` stays at 16 (runs/synthesis_mapping.rst).
-- Review rows C4 (egress with seeds 2 to 8) and C7 (reorder reload) are open RTL findings.
-- CI takes about 70 minutes (commit 76c8127 landed in 4,197 s), over the 20 aimed at; global
-  placement is most of it.
+- Setup misses by 0.065 ns on one endpoint at ss_100C_1v60; electrical (SRAM din slew,
+  21 drivers over capacitance, SRAM dout load), clock-pin slew at tt, shift-mode port skew and
+  7 antenna nets (signoff/pending).
+- clk_core misses the insertion-delay and skew limits; clk_pix the skew limit. Both need a
+  clock tree with smaller, balanced leaves (runs/clock_tree.rst). SRAM clock pins are on the
+  tree builder's macro tree.
+- Metal fill is left to the chip: the stream's layer map puts fill on the wrong layers.
+- The own clock-tree check counts an antenna diode on a clock port net as a sink.
+- Review row C7 (reorder reload) is an open RTL finding; the cell count is more than twice
+  the estimate.
+- `signoff run` has not run in one piece; CI takes about 80 minutes.
 
 ## Building and testing
 
