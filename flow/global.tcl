@@ -20,8 +20,12 @@ unset_dont_touch $other_nets
 
 # GLOBAL PLACEMENT
 # Timing driven at half density: the cells take under a third of the free rows, so they are kept
-# together rather than spread over the long leg.
-global_placement -timing_driven -density 0.5
+# together rather than spread over the long leg. Routability driven as well: the first global
+# route of the current RTL overflowed 1,306 times, up to ten tracks a tile, over the reorder
+# logic north and west of the descriptor SRAM, where cells stood at only 40 to 60% of the rows
+# but the data of five SRAMs crosses; the placer widens the cells of tiles whose estimated
+# routing overflows.
+global_placement -timing_driven -routability_driven -density 0.5
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl
