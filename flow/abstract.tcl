@@ -9,4 +9,7 @@ set view_dir $::env(VIEW_DIR)
 write_abstract_lef -bloat_occupied_layers $view_dir/ring_switch.lef
 
 # NETLIST
+# One netlist for simulation and equivalence, without supply pins or physical-only cells, and
+# one with both, as the layout holds them, for power-aware checks and LVS at the chip.
 write_verilog -remove_cells [physical_only_masters] $view_dir/ring_switch.v
+write_verilog -include_pwr_gnd $view_dir/ring_switch_pg.v
