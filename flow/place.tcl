@@ -5,7 +5,37 @@ load_stage $::env(STAGE_INPUT)
 # DETAILED PLACEMENT
 # conb_1 next to some cells breaks npc.2, so it keeps a site free on each side.
 set_placement_padding -masters $tie_master -left 1 -right 1
+# The SRAM read-data registers and input buffers stay where the global stage put them, beside
+# their pins. improve_placement moves cells without limit: its global swaps took a read-data
+# register 1.8 mm from its SRAM to its logic, and repair then strung 20 buffers on the wire
+# (-0.447 ns at the clock-tree stage of the current RTL).
+set block [ord::get_db_block]
+set held {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set pin [[$iterm getMTerm] getName]
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {$inst eq $macro} continue
+            if {([string match dout* $pin] && [$other getIoType] eq "INPUT")
+                || [string match sram_input_* [$inst getName]]} {
+                lappend held $inst
+            }
+        }
+    }
+}
+set held [lsort -unique $held]
+foreach inst $held {
+    $inst setPlacementStatus LOCKED
+}
 improve_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+puts "SRAM read-data registers and input buffers held in place: [llength $held]"
 
 # SETUP REPAIR
 # Ideal clocks at the slow corner, after improve_placement, which moves cells for wire length
