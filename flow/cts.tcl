@@ -321,10 +321,11 @@ proc beside_pin {iterm distance} {
 }
 
 # SRAM CLOCKS
-# Each SRAM gets a copy of the leaf buffer that clocks most of its read-data registers,
-# driven from the same net and placed by the SRAM's clock pins, so that the macro and its band
-# of registers see the same clock at the same depth.
-set sram_leaf_copies [dict create]
+# Each SRAM clock pin gets a copy of the leaf buffer that clocks most of the macro's read-data
+# registers, driven from the same net and placed beside that pin, so that the macro and its band
+# of registers see the same clock at the same depth. One copy for both pins of a macro ran a
+# millimetre of wire across it and clocked the SRAMs 0.2 to 0.3 ns after every register of their
+# tap (the first clock-tree run of the current RTL, at ss on placement parasitics).
 set sram_index 0
 foreach {iterm old_net} $sram_clock_pins {
     set inst [$iterm getInst]
@@ -359,21 +360,18 @@ foreach {iterm old_net} $sram_clock_pins {
     if {$leaf eq ""} {
         error "no read-data register clock found for [$inst getName]"
     }
-    set sram_name [$inst getName]
-    if {![dict exists $sram_leaf_copies $sram_name]} {
-        set leaf_buffer [[[$block findNet $leaf] getFirstOutput] getInst]
-        set copy [odb::dbInst_create $block [$leaf_buffer getMaster] clk_sram_leaf_$sram_index]
-        set copy_net [odb::dbNet_create $block clk_sram_leaf_${sram_index}_net]
-        $copy_net setSigType CLOCK
-        [$copy findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-        [$copy findITerm X] connect $copy_net
-        $copy setLocation {*}[beside_pin $iterm 8.0]
-        $copy setPlacementStatus PLACED
-        dict set sram_leaf_copies $sram_name $copy_net
-        puts "$sram_name: clock from a copy of [$leaf_buffer getName], the leaf of $most of its read-data registers"
-        incr sram_index
-    }
-    $iterm connect [dict get $sram_leaf_copies $sram_name]
+    set leaf_buffer [[[$block findNet $leaf] getFirstOutput] getInst]
+    set copy [odb::dbInst_create $block [$leaf_buffer getMaster] clk_sram_leaf_$sram_index]
+    set copy_net [odb::dbNet_create $block clk_sram_leaf_${sram_index}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$copy findITerm X] connect $copy_net
+    $copy setLocation {*}[beside_pin $iterm 8.0]
+    $copy setPlacementStatus PLACED
+    $iterm connect $copy_net
+    puts "[$inst getName]/[[$iterm getMTerm] getName]: clock from a copy of [$leaf_buffer getName],\
+        the leaf of $most of its read-data registers"
+    incr sram_index
 }
 global_connect
 
@@ -451,27 +449,32 @@ proc mean_arrival {pins} {
 }
 
 # One round of balancing: in front of each target's input pins goes the largest delay cell
-# whose step is not more than 80% of what its sinks still miss against the target arrival, as
-# a cell that drives a whole tree is slower than its step. The cells are
-# legalized before the next round measures again. Each target is {instance pins sinks
-# arrival}, and the cells stand at the instance.
+# whose step is not more than what its sinks still miss against the target arrival. Each cell
+# drives one buffer input or a few register clock pins, the light load that its step was taken
+# at. (At 80% of the miss, the first run of the current RTL left tap means 0.26 ns apart and
+# leaves up to 0.31 ns early.) The cells are legalized before the next round measures again.
+# Each target is {instance pins sinks arrival ?location?}, and the cells stand at the location
+# in database units, or else at the instance.
 set delay_index 0
 proc balance_round {targets} {
     global delay_cells delay_index
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set added 0
     foreach target $targets {
-        lassign $target inst pin_names sinks arrival
+        lassign $target inst pin_names sinks arrival location
         set missing [expr {$arrival - [mean_arrival $sinks]}]
         set chosen ""
         foreach {cell cell_delay} $delay_cells {
-            if {0.8 * $missing >= $cell_delay} {
+            if {$missing >= $cell_delay} {
                 set chosen $cell
                 break
             }
         }
         if {$chosen eq ""} continue
-        lassign [$inst getLocation] x y
+        if {$location eq ""} {
+            set location [$inst getLocation]
+        }
+        lassign $location x y
         set net [get_full_name [get_nets -of_objects [get_pins [lindex $pin_names 0]]]]
         insert_buffer -net $net -load_pins $pin_names -buffer_cell $chosen \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
@@ -516,6 +519,95 @@ foreach target $tap_targets {
     puts [format "%s: mean %.3f ns over %d sinks" [$tap getName] [mean_arrival $sinks] [llength $sinks]]
 }
 
+# Leaves: a net that clocks registers directly. The latest leaf sets the window: every leaf
+# that misses 0.3 ns before it by at least the smallest step gets delay cells, so at most
+# about 0.55 ns is left between the earliest and the latest leaf at ss. A leaf buffer that
+# drives only registers takes the cell at its input; registers on a net that also drives
+# buffers or gates take cells of their own, so that the subtree keeps its time. (The first
+# tree of the current RTL aimed the leaves at 0.1 ns before the clk_core mean, which left the
+# late leaves of the largest tap region 0.4 ns after that mean: skew 1.00 ns at ss. Aimed at
+# 0.25 ns before the 99th percentile, the 1% above it and two registers beside subtrees left
+# 1.13 ns.)
+proc clock_nets_below {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set output ""
+            if {[regexp {__(clkbuf|clkdlybuf4s|buf)_?} $master] && [[$iterm getMTerm] getName] eq "A"} {
+                set output X
+            } elseif {[string match *dlclkp* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set output GCLK
+            }
+            if {$output ne "" && [[$inst findITerm $output] getNet] ne "NULL"} {
+                lappend nets [[$inst findITerm $output] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+set leaf_targets {}
+set leaf_means {}
+# Only clk_core's leaves: the four short trees are within 0.3 ns already and get their delay at
+# the root. (With their leaves in the window as well, their skew at ss rose by 0.1 to 0.2 ns.)
+set tree_nets [clock_nets_below $core_port_net]
+foreach out $tree_nets {
+    set driver [$out getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![regexp {__(clkbuf_|clkdlybuf4s)} [[$inst getMaster] getName]]} continue
+    set registers {}
+    set drives_tree 0
+    foreach iterm [$out getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set load [[$iterm getInst] getMaster]
+        if {[$load isBlock] || [string match *diode* [$load getName]]} continue
+        if {[regexp {__(clkbuf|clkdlybuf4s|buf_|s?dlclkp)} [$load getName]]} {
+            set drives_tree 1
+            continue
+        }
+        lappend registers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    if {![llength $registers]} continue
+    set mean [mean_arrival $registers]
+    if {$mean eq "none"} continue
+    lappend leaf_means $mean
+    if {!$drives_tree} {
+        lappend leaf_targets [list $inst [list [$inst getName]/A] $registers]
+        continue
+    }
+    # Registers beside a subtree: each gets a cell of its own, standing at the register, so
+    # that the cell drives no long wire. (One cell at the buffer for two registers 705 um apart
+    # drove 0.15 pF at 2.3 ns of slew, in the first run of this procedure.)
+    if {[llength $registers] > 4} {
+        puts "leaf [$inst getName]: [llength $registers] registers beside a subtree, left as they are"
+        continue
+    }
+    foreach name $registers {
+        set register [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+        lappend leaf_targets [list $inst [list $name] [list $name] [$register getLocation]]
+    }
+}
+set leaf_means [lsort -real $leaf_means]
+set late_leaf [lindex $leaf_means end]
+puts [format "leaf means: %d leaves, earliest %.3f, median %.3f, latest %.3f ns" \
+    [llength $leaf_means] [lindex $leaf_means 0] [lindex $leaf_means [expr {[llength $leaf_means] / 2}]] $late_leaf]
+set leaf_arrival [expr {$late_leaf - 0.3}]
+set window_targets {}
+foreach target $leaf_targets {
+    lassign $target inst pins sinks location
+    lappend window_targets [list $inst $pins $sinks $leaf_arrival $location]
+}
+balance [format "%d leaves towards %.3f ns" [llength $window_targets] $leaf_arrival] $window_targets
+
+# Short domains, last, towards the mean that clk_core has after its leaves.
 set core_mean [mean_arrival [clock_sinks_below $core_port_net]]
 set root_targets {}
 foreach port {clk_rxa clk_rxb clk_pix pclk} {
@@ -533,25 +625,6 @@ foreach port {clk_rxa clk_rxb clk_pix pclk} {
     puts [format "%s: mean %.3f ns" $port [mean_arrival [clock_sinks_below [[$block findBTerm $port] getNet]]]]
 }
 
-# Leaves whose registers are early against the clk_core mean by more than the smallest cell's
-# step get delay cells in front.
-set leaf_targets {}
-foreach inst [$block getInsts] {
-    if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} continue
-    set out [[$inst findITerm X] getNet]
-    if {$out eq "NULL"} continue
-    set registers {}
-    foreach iterm [$out getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
-        set load [[$iterm getInst] getMaster]
-        if {[$load isBlock] || [regexp {__(clkbuf|clkdlybuf4s|buf_|s?dlclkp|diode)} [$load getName]]} continue
-        lappend registers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    if {[llength $registers]} {
-        lappend leaf_targets [list $inst [list [$inst getName]/A] $registers [expr {$core_mean - 0.1}]]
-    }
-}
-balance "[llength $leaf_targets] leaves towards 0.1 ns before the clk_core mean" $leaf_targets
 puts [format "clk_core: mean %.3f ns" [mean_arrival [clock_sinks_below $core_port_net]]]
 foreach target $tap_targets {
     lassign $target tap pins sinks
