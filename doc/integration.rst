@@ -129,8 +129,35 @@ the 3% after the block's figure in the run table.
 Scan
 ----
 
-The block has eight scan chains, stitched by placement and balanced within
-one flop. The chip uses them as follows:
+The block has eight scan chains of 2,796 or 2,797 flops (22,370 in all),
+stitched by placement in the global stage and balanced within one flop. Six
+chains stay in clk_core. The other two cross domains through negative-level
+lockup latches (``sky130_fd_sc_hd__dlxtn``), one at each crossing, each clocked
+from the leaf of the flop that drives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Chains
+     - Ports
+     - Domains, in shift order
+     - Lockup latches
+   * - 0 to 5
+     - ``scan_in[0:5]``, ``scan_out[0:5]``
+     - clk_core
+     - none
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - clk_core, clk_pix
+     - one
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - clk_pix, clk_rxa, clk_rxb, pclk
+     - three
+
+The 49 synchronizer first stages are scan flops too, but no chain ends on one.
+The chip uses the chains as follows:
 
 * ``test_mode`` high throughout test, which takes the resets straight from
   the reset ports, holds every clock gate open and deselects every SRAM.
@@ -149,29 +176,58 @@ asynchronous data in functional use, so a test program should mask them at
 capture. In functional use ``test_mode`` and ``scan_en`` must be tied low.
 
 
+Metal fill
+----------
+
+The block is not filled. The flow's stream to GDS has no fill step, and the
+kit's fill for met1 to met4 must be drawn together with the chip's met5 fill
+and the chip's density windows, which straddle the block's edge. The chip adds
+fill over the whole die before its own density and DRC runs. Our DRC runs on
+the unfilled layout.
+
+
 Hand-off views
 --------------
 
-The block is handed to the chip as these views of the routed database:
+``make views`` writes the views of the routed database into
+``build/flow/views_out``. Each timing view and each SPEF is written in an
+OpenROAD session of its own, so that no corner's delays leak into another's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 32 68
 
    * - View
      - Use
-   * - GDS
-     - Layout, with the SRAM macros merged
-   * - LEF
-     - Abstract for chip placement and routing, with the met4 supply pins
-   * - Liberty
-     - Timing model at the corners of the flow, with clock insertion delays
-   * - Verilog netlist
-     - Gate-level netlist for chip simulation and equivalence
-   * - SPEF
-     - Extracted parasitics of the block
-   * - SDC
-     - Constraints of the ``func`` and ``shift`` modes
+   * - ``ring_switch.gds``
+     - Layout, with the cell and SRAM layouts merged (``build/flow/final``)
+   * - ``ring_switch.lef``
+     - Abstract of the L for chip placement and routing, with the met4 supply
+       pins. Every used layer is covered over the block and the notch is closed
+       on met1 to met4; met5 is left free.
+   * - ``ring_switch_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each with
+       the block's own extracted parasitics and propagated clocks
+   * - ``ring_switch.v``
+     - Netlist for simulation and equivalence, without supply pins and
+       physical-only cells
+   * - ``ring_switch_pg.v``
+     - Netlist with supply pins, taps, decaps and fill cells, for LVS and
+       power-aware checks
+   * - ``ring_switch_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - Parasitics at maximum, nominal and minimum RC
+   * - ``ring_switch_func.sdc``, ``ring_switch_shift.sdc``
+     - Constraints of each mode as the sign-off reads them
 
-Timing at the fast corner rests on SRAM models that exist only at the typical
-corner, so figures for the SRAM pins at other corners are estimates.
+The Liberty models are OpenROAD's extracted timing models
+(``write_timing_model``). They carry setup and hold arcs from each input port
+to its clock, clock-to-output arcs, and the combinational arcs through the
+block, with the clock insertion delays included in those arcs. They do not
+carry power, noise, or the internal register-to-register paths, which the
+block closes itself, and they hold only the ``func`` constraints. Shift-mode
+timing at the chip must use the netlist and SPEF with the ``shift`` SDC.
+
+The SRAM macros have Liberty models only at the typical corner, and the block's
+timing at ss and ff uses them at every corner with a 10% late derate and a 35%
+early derate. Every figure on an SRAM pin at the slow or fast corner, in these
+views and in our reports, is therefore an estimate.

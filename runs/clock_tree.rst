@@ -342,3 +342,57 @@ under "Library first"; the domains lie within 0.29 ns of each other's means at s
 what shift mode needs. clk_core's skew at ss and tt comes from inside the taps, where the
 builder's subtrees spread up to 0.6 ns. This tree was not routed. The next step is to balance
 within the taps (smaller regions or leaf balancing to a tighter target) before routing.
+
+Balancing inside the taps
+-------------------------
+
+Three runs of the clock-tree stage on that placed database (current RTL, flow of commit
+b9e044f), three or four threads, each judged by ``make check-clock-tree`` on the stage's
+``tree_only.odb`` (the tree before repair, placement estimates). A leaf is a net that clocks
+registers directly. Per-leaf arrivals came from a scratch script that walks each tap's
+subtree; it is not part of the flow.
+
+What the first tree showed at ss: the latest sinks were the SRAM clock pins (6.20 to
+6.29 ns), each macro's two clock pins on one copy of a leaf buffer with about 1 mm of wire
+across the macro; then the leaves of tap 11, the largest region by area, whose subtree the
+builder made one level deeper (6.0 to 6.08 ns); the earliest were two leaf-level nets of
+one or two registers hung on upper levels of the builder's tree (5.29 and 5.35 ns). The leaf
+step then aimed at 0.1 ns before the clk_core mean and added a cell only where 80% of the
+miss reached the smallest step, so leaves up to 0.31 ns early stayed as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - clk_core skew ss / tt / ff (ns)
+     - hold buffers after repair
+   * - first tree (above)
+     - none
+     - 1.00 / 0.62 / 0.45
+     - 1,381
+   * - 1
+     - one SRAM leaf copy per clock pin; delay cells at the full miss; leaves of all five
+       domains aimed at 0.25 ns under the 99th percentile of clk_core's leaf means; registers
+       beside a subtree get a cell at their buffer
+     - 1.49 / 0.91 / 0.68
+     - 4,362
+   * - 2
+     - only clk_core's leaves; registers beside a subtree only when within 50 um of each
+       other, the cell at their centre
+     - 1.13 / 0.67 / 0.45
+     - 1,312
+   * - 3
+     - window 0.3 ns under the latest leaf; each register beside a subtree gets a cell of its
+       own, standing at the register
+     - 0.55 / 0.36 / 0.26
+     - 1,596
+
+Run 1 failed for two reasons that the record kept: a delay cell standing at its buffer drove
+0.15 pF of wire to two registers 705 um apart (2.3 ns of slew, arrival 7.06 ns), and the
+short domains' leaves, aimed at clk_core's window, took 2,119 cells and their own skew rose.
+Run 2 left the two early registers alone (over 50 um apart) and the 1% of leaves above the
+percentile, all in tap 11. Run 3 is the stage as committed in a679a8d: 552 delay cells at the
+leaves, tap means within 0.2 ns, every domain within 0.6 ns of skew at every corner on
+placement estimates. Insertion is as before (clk_core 6.30 / 3.67 / 2.51 ns at
+ss / tt / ff), above the 3.5 ns target for the reason under "Library first".
