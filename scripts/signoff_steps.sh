@@ -37,8 +37,11 @@ step scan-shift make check-scan-shift
 step scan-shift-bad make check-scan-shift-bad
 step hold-buffers make check-hold-buffers
 step hold-buffers-bad make check-hold-buffers-bad
-step clock-tree make check-clock-tree
+# The clock and hold figures read the parasitics that the sign-off run extracted.
+spef_dir=build/signoff/full/parasitics
+step clock-tree make check-clock-tree CLOCK_SPEF_DIR="$spef_dir"
 step clock-tree-bad make check-clock-tree-bad
+step hold-report make hold-report HOLD_SPEF_DIR="$spef_dir"
 step ir-sources make ir-sources-check
 step ir-sources-bad make ir-sources-bad
 
