@@ -112,18 +112,33 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/ring_switch.toml --only lock,design,bench,coverage,mutants`, the reference model's
 tests, the four-state reset check with its planted fault, the flow through global placement
-with the floorplan check (and its planted faults), and `signoff run --early` on the placed
-database. Its last line counts the passed and failed steps.
+with the floorplan check (and its planted faults), and `signoff run --early` on the
+global-placement database (build/flow/global/ring_switch.odb). Its three lanes run side by
+side and take 15 cores: 8 for the flow, 6 for the function checks and 1 for the model and
+reset checks. Its last line counts the passed and failed steps. `.ci/run` first installs
+make, python3-pytest and xvfb with apt-get, so it runs as root, and it stops when a tool below
+is missing or PDK_ROOT or FLOW_HOME is unset.
+
+The function checks alone, without the layout:
+
+    make test          # lock, design, bench, coverage and mutants of the sign-off command
+    make model-test    # reference model's tests
+    make reset-xcheck  # four-state reset check and its planted fault
 
 `make signoff` builds the layout and its views from a clean checkout, runs the sign-off
 command in full and then our own checks (scripts/signoff_steps.sh); it takes hours. Other
 targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds`,
-`make views`, `make model` (needs rumur), `make reset-xcheck`. `build/` may be a link to a cache folder; every result is rebuilt from
-the committed files.
+`make views`, `make hold-report`, `make model` (needs rumur). The flow stages and
+`make signoff` run 8 threads unless THREADS is set (`make place THREADS=4`); each stage is
+keyed on the content of its inputs and reruns only when they change. `build/` may be a link to
+a cache folder; every result is rebuilt from the committed files.
 
-Tools needed on the machine: the `signoff` command (the project's sign-off), OpenROAD-flow-
-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, the sky130A PDK with
-sky130_fd_sc_hd and sky130_sram_macros, Python 3 with pytest, and rumur for `make model`.
+Tools needed on the machine: the `signoff` command (the project's sign-off),
+OpenROAD-flow-scripts with OpenROAD and Yosys (with its slang front end), Verilator, Icarus
+Verilog, KLayout, tclsh, patch, the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros,
+pytest for /usr/bin/python3, and rumur with a C compiler on x86-64 for `make model`.
+FLOW_HOME must name the flow folder of OpenROAD-flow-scripts, PDK_ROOT the folder that holds
+sky130A, and PYTHON_EXE a Python with the klayout module (for `make gds`).
 
 ## Layout of the repository
 
@@ -135,8 +150,10 @@ sky130_fd_sc_hd and sky130_sram_macros, Python 3 with pytest, and rumur for `mak
 | formal/ | Murphi models |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | ORFS synthesis settings and our own Tcl stages |
-| scripts/ | own checks: floorplan and scan targets, reset check, CI steps |
-| signoff/ | sign-off configuration, locked limits, open items |
+| scripts/ | own checks (floorplan and scan targets, reset, scan shift, hold buffers, clock tree, IR feed points), the hold report, CI and sign-off steps |
+| mk/ | make rules of the own layout checks |
+| .ci/ | CI entry point |
+| signoff/ | sign-off configuration, locked limits, IR feed points, open items |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run table, run records and the layout picture |
 | tests/cases/ | planted faults for the own checks |
