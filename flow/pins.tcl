@@ -100,14 +100,25 @@ set west [concat [lindex $cameras 0] [lindex $cameras 1] clk_pix [lindex $camera
 place_edge $west vertical 0 [expr {$die_height - 20}] 20 1
 
 # SOUTH EDGE, WEST TO EAST
-# APB, resets and scan at the west end, egress under the descriptor SRAM and the egress logic.
+# APB, resets and scan at the west end, then egress up to the descriptor SRAM. Egress pins
+# under the SRAM drew their wires round it into the edge channel below it, where its own
+# read-data registers stand: 1,717 global-route overflows, most of them in that channel.
 set apb [ports apb_addr* apb_sel apb_enable apb_write apb_wdata* apb_rdata* apb_ready apb_slverr]
 set apb_half [expr {[llength $apb] / 2}]
 set control [concat [lrange $apb 0 [expr {$apb_half - 1}]] pclk [lrange $apb $apb_half end] \
                  [ports rst_* scan_in* scan_en test_mode scan_out*]]
 place_edge $control horizontal 0 20 [expr {0.2 * $die_width}] 1
+set descriptor_west $die_width
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match *u_descriptors* [$inst getName]]} {
+        set descriptor_west [expr {[[$inst getBBox] xMin] / double($dbu)}]
+    }
+}
+if {$descriptor_west == $die_width} {
+    error "descriptor SRAM not found"
+}
 set egress [ports eg0_data* eg0_start eg0_end eg0_valid eg0_ready eg1_data* eg1_start eg1_end eg1_valid eg1_ready]
-place_edge $egress horizontal 0 [expr {0.2 * $die_width + 20}] [expr {0.45 * $die_width}] 1
+place_edge $egress horizontal 0 [expr {0.2 * $die_width + 20}] [expr {$descriptor_west - $macro_halo - 20}] 1
 
 # EVERY SIGNAL PORT PLACED
 foreach bterm [$block getBTerms] {
