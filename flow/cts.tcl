@@ -519,7 +519,7 @@ foreach target $tap_targets {
     puts [format "%s: mean %.3f ns over %d sinks" [$tap getName] [mean_arrival $sinks] [llength $sinks]]
 }
 
-# Leaves: a net that clocks registers directly. The latest leaf sets the window: every leaf
+# Leaves: a net that clocks registers or an SRAM directly. The latest leaf sets the window: every leaf
 # that misses 0.3 ns before it by at least the smallest step gets delay cells, so at most
 # about 0.55 ns is left between the earliest and the latest leaf at ss. A leaf buffer that
 # drives only registers takes the cell at its input; registers on a net that also drives
@@ -527,7 +527,8 @@ foreach target $tap_targets {
 # tree of the current RTL aimed the leaves at 0.1 ns before the clk_core mean, which left the
 # late leaves of the largest tap region 0.4 ns after that mean: skew 1.00 ns at ss. Aimed at
 # 0.25 ns before the 99th percentile, the 1% above it and two registers beside subtrees left
-# 1.13 ns.)
+# 1.13 ns. Without the SRAM leaf copies, which then missed the cells of the leaves that they copy,
+# an SRAM clock pin was the earliest sink, 0.24 ns before the window.)
 proc clock_nets_below {net} {
     set found {}
     set nets [list $net]
@@ -568,7 +569,7 @@ foreach out $tree_nets {
     foreach iterm [$out getITerms] {
         if {[$iterm getIoType] ne "INPUT"} continue
         set load [[$iterm getInst] getMaster]
-        if {[$load isBlock] || [string match *diode* [$load getName]]} continue
+        if {[string match *diode* [$load getName]]} continue
         if {[regexp {__(clkbuf|clkdlybuf4s|buf_|s?dlclkp)} [$load getName]]} {
             set drives_tree 1
             continue
