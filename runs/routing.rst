@@ -172,3 +172,58 @@ The worst path after it runs from ``u_reorder.u_free_list_b.free_q[25]`` through
 ``nor2_8`` driving 239 fF and a ``buf_4`` driving 14 enables of
 ``u_reorder.u_writer_b.slot_sequence``, with the launch clock 0.38 ns later than the capture
 clock. A second ECO round (eco2) repairs on the extraction of the first round's routing.
+
+Current RTL: global-route overflow
+----------------------------------
+
+The reorder fix of review row C7 added about 2,700 cells to the reorder logic, and the global
+route of the current RTL overflowed far more than the first layout's 453. Each run below is
+the flow's global-route stage, eight or seven threads, with the layer adjustments above; the
+overflow positions come from its congestion report, summed over 100 um squares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placement
+     - overflow (max H / V)
+     - where
+   * - trial, flow of b9e044f
+     - timing driven; read-data registers moved by ``improve_placement`` (below)
+     - 1,306 (9 / 10)
+     - reorder logic north and west of the descriptor SRAM, x 1,100 to 1,500 um, y 0 to 900 um
+   * - flow of 98a8908
+     - timing and routability driven; read-data registers held beside their pins
+     - 1,717 (7 / 10)
+     - the edge channel under the descriptor SRAM, x 1,200 to 1,500 um, y 0 to 200 um, and its
+       north face
+   * - flow of 52f2443: egress pins west of the descriptor SRAM
+     - as above
+     - 1,584 (6 / 8)
+     - over the descriptor SRAM itself (x 1,300 to 1,700 um, y 200 to 400 um), the 60 um gap
+       between it and data bank A, and the edge channel below it
+
+Cells in the first hot spot covered only 40 to 60% of the rows, so the demand came from wires
+passing through. Routability-driven placement spread the cells (the placer's own congestion
+estimate fell from 1.36 to 1.14) but did not lower the route's overflow. The second run showed
+the cause. The descriptor SRAM's read data leaves its south face into the 55 um channel
+along the die edge, where its 32 read-data registers now stand, and the pins of egress port 1
+(x 1,082 to 1,477 um) lay under the same SRAM, so their wires came round the macro into that
+channel too.
+
+``improve_placement`` moves cells without a distance limit. In the trial its global swaps took
+the read-data registers from beside their SRAMs to their logic, up to 1.8 mm away, and repair
+then strung up to 20 buffers on each read-data wire (-0.447 ns at the clock-tree stage). The
+place stage now holds the 256 read-data registers and 401 SRAM input buffers while it runs.
+
+Moving the egress pins took their wires out of the edge channel, and the global route's worst
+setup slack rose from -1.054 to -0.280 ns (TNS -3.011 to -0.891 ns), but the overflow stayed
+at 1,584. What is left lies over the descriptor SRAM and in the gap east of it: the wires of its
+32 read-data registers, which stand in the edge channel, cross the macro on met4 and squeeze
+through the gap to the reorder logic north of it. The descriptor is mirrored so that its write
+port and port-0 read data (68 pins) face that logic and only the port-1 read data faces the die
+edge; those 32 pins are the cause. A wider edge channel under the descriptor, or a place for it
+whose read face looks at its logic, is the next change. Each reruns the flow from the macro
+stage (about 65 minutes to the global route), which this session could not fit before its
+sign-off run, so the layout went on to detailed routing with the overflow, as the first layout
+did, and the detailed router is left to clear it.
