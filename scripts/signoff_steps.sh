@@ -26,7 +26,7 @@ step() {
 step layout make THREADS="$threads" views
 
 # SIGN-OFF COMMAND
-step signoff signoff run signoff/ring_switch.toml --out build/signoff/full
+step signoff signoff run signoff/ring_switch.toml --out build/signoff/full --record
 grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" build/signoff_steps/signoff.log | sed 's/^/      /'
 
 # OWN CHECKS
