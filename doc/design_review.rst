@@ -328,8 +328,10 @@ showed no fault.
        the stages above the taps drive 300 to 900 um arms at 0.5 to 1.0 ns,
        so the 3.0 ns target (and the 3.5 ns limit) are out of reach from the
        notch-corner pin at the slow corner.
-     - Own clock-tree check at the clock-tree stage and on the final
-       database (runs/clock_tree.rst)
+     - Own clock-tree check at the clock-tree stage (runs/clock_tree.rst,
+       flow of 52f2443: skew 0.56 ns at ss in clk_core, every domain
+       within 0.6 ns at every corner, insertion 5.2 to 5.9 ns at ss). Not
+       yet run on a final database of the current RTL.
    * - DR22
      - Fitting placement RC to the whole gap between placement and
        global-route timing, or trusting ideal clocks at placement, leaves
@@ -338,7 +340,9 @@ showed no fault.
      - The signal RC is set by direction from the routed layer shares and
        fitted on the data part of 40 paths; flow sessions before the tree add
        0.75 ns of setup uncertainty, which the sign-off SDC does not carry.
-     - Agreement table in runs/parasitics.rst
+     - Agreement table in runs/parasitics.rst; on the current RTL the
+       data part agrees and the routed clock adds up to 0.9 ns of skew
+       (section "Current RTL")
    * - DR23
      - A tree built to 150 ps at tt passes the clock-slew limit by nothing.
      - minor
@@ -357,7 +361,8 @@ showed no fault.
        on clock to Q, more than the 10% floor; the affected margins are
        estimates.
      - Sign-off slack (hold at ff) and the hold report, SRAM-launched paths
-       listed apart
+       listed apart. Run on the first layout (runs/hold.rst); not yet on a
+       final database of the current RTL.
    * - DR25
      - The size was corrected to 0.855 mm2 of cells but the floorplan still
        derived a 5.1 mm2 core from 0.46 mm2.

@@ -179,11 +179,11 @@ capture. In functional use ``test_mode`` and ``scan_en`` must be tied low.
 Metal fill
 ----------
 
-The block is not filled. The flow's stream to GDS has no fill step, and the
-kit's fill for met1 to met4 must be drawn together with the chip's met5 fill
-and the chip's density windows, which straddle the block's edge. The chip adds
-fill over the whole die before its own density and DRC runs. Our DRC runs on
-the unfilled layout.
+The block is not filled, and the chip adds fill over the whole die before its
+own density and DRC runs. OpenROAD's fill, streamed through the flow's layer
+map, landed on the drawing layers' datatype 28 rather than on the kit's fill
+layers, and the sign-off run then found the database's fill missing from the
+GDS. Our DRC runs on the unfilled layout.
 
 
 Hand-off views

@@ -396,3 +396,47 @@ percentile, all in tap 11. Run 3 is the stage as committed in a679a8d: 552 delay
 leaves, tap means within 0.2 ns, every domain within 0.6 ns of skew at every corner on
 placement estimates. Insertion is as before (clk_core 6.30 / 3.67 / 2.51 ns at
 ss / tt / ff), above the 3.5 ns target for the reason under "Library first".
+
+Current RTL, flow of 52f2443
+----------------------------
+
+The stage as committed in 52f2443 (SRAM leaf copies in the leaf balancing), on the placed
+database of that flow (egress pins west of the descriptor SRAM, read-data registers held
+beside their pins), seven threads: 19 delay cells at the taps, 1,348 at the leaves (window
+towards 5.588 ns), 13 at the roots of the short domains. ``make check-clock-tree`` on the
+stage's ``tree_only.odb``, placement estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - insertion ss / tt / ff (ns)
+     - mean ss (ns)
+     - skew ss / tt / ff (ns)
+   * - clk_core
+     - 5.88 / 3.43 / 2.35
+     - 5.43
+     - 0.56 / 0.40 / 0.29
+   * - clk_rxa
+     - 5.25 / 3.02 / 2.03
+     - 5.20
+     - 0.15 / 0.06 / 0.03
+   * - clk_rxb
+     - 5.34 / 3.15 / 2.15
+     - 5.28
+     - 0.17 / 0.12 / 0.11
+   * - clk_pix
+     - 5.65 / 3.18 / 2.14
+     - 5.42
+     - 0.47 / 0.26 / 0.17
+   * - pclk
+     - 5.22 / 3.05 / 2.06
+     - 5.20
+     - 0.04 / 0.03 / 0.02
+
+Every domain meets the skew limit at every corner and the insertion limit at tt and ff; at ss
+every domain misses 3.5 ns, for the reason under "Library first". The domain means at ss lie
+within 0.23 ns. After repair: setup +0.039 ns, hold +0.119 ns, 2,215 hold buffers from this
+stage. On the extraction of the detailed route, before ECO, the worst setup path has 0.89 ns of
+clock skew against it (runs/parasitics.rst), so the routed tree is wider than this table. The
+own check was not run on an extraction of this layout; that is part of the next sign-off run.

@@ -72,3 +72,20 @@ through its output pin. This measures which corner needs it today, which need no
 corner whose repair added it. The flow now names hold buffers after the stage that added them
 (``hold_cts_N``, ``hold_shift_N``, ``hold_eco_N`` and so on), so the next layout's table also
 splits them by the repair that added them.
+
+Current RTL, detailed route
+---------------------------
+
+Database: the detailed route of commit 621bf37's RTL with the flow of commit 52f2443, before
+any ECO (runs/routing.rst). Only ``make check-hold-buffers`` was run on it, with the check's
+own wire estimates; the hold report with extracted parasitics belongs to the sign-off run,
+which has not been made on this layout::
+
+    hold_buffers: 2218 buffers named hold_N or hold_STAGE_N, 22201 um2 of 1198175 um2 standard-cell area (1.85%, limit 8%)
+    hold_buffers:   2215 from stage cts
+    hold_buffers:   3 from stage shift
+    hold_buffers: func ff_n40C_1v95 worst hold slack 0.040 ns, 201 hold buffers needed, 19 endpoints under 0.1 ns
+    hold_buffers: shift ff_n40C_1v95 worst hold slack 0.040 ns, 17 hold buffers needed, 13 endpoints under 0.1 ns
+
+Worst hold slack is +0.348, +0.125 and +0.040 ns at ss, tt and ff in func, and +0.384, +0.125
+and +0.040 ns in shift. SRAM-launched paths were not listed apart on this database.

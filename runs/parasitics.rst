@@ -96,3 +96,45 @@ estimates than extracted at the worst endpoint (-0.722 against -0.065 ns), on a 
 enable path in u_cam2 whose data part is 0.58 ns longer on estimates. The measuring
 scripts were run by hand and are not in the flow. The same comparison on the next layout is
 still to be made.
+
+Current RTL
+-----------
+
+The layout of the current RTL with the flow of commit 52f2443 (ECO stages of commit 1e435ad),
+each figure from the stage's own session at ss_100C_1v60 with propagated clocks after the tree.
+The placement and tree columns carry the estimates of ``set_signal_rc``; the global-route column
+is the stage's first route before any repair; the extraction column is the ECO stage's before
+its repair (``flow/extract.tcl``, max RC).
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - parasitics
+     - WNS (ns)
+     - TNS (ns)
+   * - placement (ideal clocks, 0.75 ns tree allowance)
+     - placement, by layer
+     - +0.035
+     - 0
+   * - clock tree, after repair
+     - placement, by layer
+     - +0.039
+     - 0
+   * - global route, first route
+     - global route
+     - -0.280
+     - -0.891
+   * - detailed route
+     - extraction, max RC
+     - -1.177
+     - -7.224
+
+The data part agrees as on the first layout; the gap after routing is in the clock. The worst
+extracted path runs from a read-data register of the descriptor SRAM
+(``u_reorder.u_descriptors.read_data[7]``), in the edge channel below the macro, to
+``u_reorder.u_pipeline.p4_record_q[9]``: launch clock 5.59 ns, capture clock 4.70 ns, so 0.89 ns
+of skew against the path, where the tree on placement estimates had no more than 0.56 ns
+between any two clk_core sinks. The clock wires are estimated as met3 throughout, and the routed
+leaves of the crowded edge channel and of the delay-cell leaves differ from that in both
+directions. The clock estimate was not fitted again in this session.

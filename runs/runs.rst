@@ -159,3 +159,33 @@ otherwise, and the scan controls free.
      - not run
      - 3,169,607 placed (42% of the box)
      - clock_tree.rst
+   * - current RTL, leaf balancing trials
+     - commit 621bf37 RTL, placed database of the flow of b9e044f
+     - clock tree (three runs)
+     - not judged (read-data registers displaced on that database)
+     - n/a
+     - 1,312 to 4,362 hold buffers
+     - n/a
+     - n/a
+     - not read
+     - clock_tree.rst
+   * - routability-driven placement, read-data band held
+     - commit 621bf37 RTL, flow of commit 98a8908
+     - global route; detailed route stopped at its fifth iteration
+     - +0.107 after the tree; -1.054 on the global route
+     - -3.011 on the global route
+     - +0.121, 2,045 hold buffers
+     - 1,717
+     - not finished
+     - 3,181,119 placed
+     - routing.rst
+   * - egress pins west of the descriptor SRAM, SRAM leaves balanced
+     - commit 621bf37 RTL, flow of commit 52f2443
+     - detailed route
+     - +0.039 after the tree; -0.280 on the global route; -1.177 extracted before ECO
+     - -0.891 on the global route; -7.224 extracted
+     - +0.040 (ff, global-route estimate), 2,218 hold buffers (1.85%)
+     - 1,584
+     - 176 shorts over the descriptor SRAM after 64 iterations
+     - 1,198,175 standard-cell
+     - routing.rst, parasitics.rst

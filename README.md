@@ -11,20 +11,25 @@ L-shaped outline whose north-east notch holds the ring PHY.
 ![Routed ring_switch](runs/layout.png)
 
 The picture is the routed layout of the flow of commit e32f63d on the RTL of commit 1980026
-(runs/signoff.rst).
+(runs/signoff.rst), the last layout that went through sign-off.
 
 ## Status
 
-The design is **not signed off**. The last full layout is that of the flow of commit e32f63d
-on the RTL of commit 1980026: routed, streamed to GDS, with its hand-off views, and every
-sign-off check run on it in groups (runs/signoff.rst). drc, lvs, routing, ir, gatesim, equiv
-and rtl pass there; slack, electrical, clocks and antenna fail and are listed in
-signoff/pending. Since then the RTL has changed (review row C7, commit 621bf37) and the flow
-has a designed clock structure, an SRAM read-data band with input buffers, and placement
-parasitics fitted to the route (commits 2357f69 and b9e044f). The layout of the current RTL
-with this flow has been built through the clock-tree stage (runs/clock_tree.rst, "Current
-RTL": setup +0.027 ns and hold +0.125 ns on placement estimates, 1.17% hold buffers) and is
-not yet routed; it has no sign-off run. Figures name the commit or run that made them.
+The design is **not signed off**, and release 1.0 has not been made (see "Release" below).
+
+The last layout with a sign-off run is that of the flow of commit e32f63d on the RTL of commit
+1980026: routed, streamed to GDS, with its hand-off views, and every sign-off check run on it
+in groups (runs/signoff.rst). drc, lvs, routing, ir, gatesim, equiv and rtl pass there; slack,
+electrical, clocks and antenna fail and are listed in signoff/pending.
+
+The current RTL (commit 621bf37) has been laid out with the flow of commit 52f2443 through
+detailed routing, in a build folder of its own, and stopped there. That layout has a designed
+clock tree whose skew meets 0.6 ns in every domain at every corner on placement estimates, and
+a clean hold closure (1.85% hold buffers). Its detailed route ended with 176 shorts over the
+descriptor SRAM, where the global route overflowed, and its extracted setup slack before any
+ECO is -1.177 ns, mostly clock skew that the routed clock wires add (runs/routing.rst,
+runs/parasitics.rst). The ECO, antenna, GDS and view stages and the sign-off run have not been
+run on it. Figures name the commit or run that made them.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -34,15 +39,25 @@ not yet routed; it has no sign-off run. Figures name the commit or run that made
 | coverage | 90% of lines and branches | 98.3% of lines, 95.7% of branches | `signoff run --only coverage`, commit 621bf37 |
 | mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | `signoff run --only mutants`, commit 621bf37 |
 | standard cells | about 37,000 (ceiling 74,000) | 85,114 synthesized (82,454 before C7) | synthesis of commit 621bf37 |
-| setup at ss_100C_1v60, extracted | met | -0.065 ns, one endpoint | sign-off `slack`, flow of e32f63d |
-| hold, both modes, every corner | met | +0.034 ns worst | same (runs/hold.rst) |
-| clock insertion and skew | 3.5 ns, 0.6 ns | clk_core 5.00 ns and 1.98 ns at ss (extracted) | `make check-clock-tree`, same layout |
-| clock-pin slew at tt | 150 ps | 412 ps | sign-off `clocks`, same layout |
-| hold buffers | under 8% of cell area | 2.41% | `make check-hold-buffers`, same layout |
-| scan chains | 8, shift through each | 8 of 2,778 to 2,779 flops, pass | `make check-scan-shift`, same layout |
-| static IR drop | 3% per rail | pass | sign-off `ir` |
-| DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
-| antennas | none | 7 nets | sign-off `antenna` |
+| setup at ss_100C_1v60 | met | +0.039 ns after the tree (placement estimates); -0.280 ns on the global route; -1.177 ns extracted before ECO | stage logs, flow of 52f2443 |
+| hold, both modes, every corner | met | +0.040 ns worst (ff, both modes), +0.125 ns at tt, +0.348 ns at ss | `make check-hold-buffers` on the detailed route, flow of 52f2443 |
+| hold buffers | under 8% of cell area | 1.85% (2,218 buffers, 22,201 um2) | same |
+| clock skew | 0.6 ns | clk_core 0.556 / 0.400 / 0.292 ns at ss / tt / ff; other domains 0.02 to 0.47 ns | `make check-clock-tree` on the tree, placement estimates, flow of 52f2443 |
+| clock insertion | 3.5 ns | 5.2 to 5.9 ns at ss (miss), 3.0 to 3.4 ns at tt, 2.0 to 2.4 ns at ff | same |
+| global-route overflow | none before detailed routing | 1,584 | global-route stage, flow of 52f2443 |
+| detailed-route violations | none | 176 shorts over the descriptor SRAM | detailed-route stage, flow of 52f2443 |
+| clock-pin slew at tt | 150 ps | 412 ps | sign-off `clocks`, flow of e32f63d (first layout) |
+| scan chains | 8, shift through each | 8 of 2,778 to 2,779 flops, pass | `make check-scan-shift`, flow of e32f63d |
+| static IR drop | 3% per rail | pass | sign-off `ir`, flow of e32f63d |
+| DRC, LVS | clean | clean | sign-off `drc`, `lvs`, flow of e32f63d |
+| antennas | none | 7 nets | sign-off `antenna`, flow of e32f63d |
+
+## Release
+
+Release 1.0 is to rest on one `make signoff` run from a clean checkout of the release commit,
+with `signoff run signoff/ring_switch.toml --release` on it if that run gives SIGNOFF PASS.
+No such run has been made on the current RTL, so there is no release 1.0 and the design is not
+signed off. Every item in signoff/pending and under "Open" below stands against it.
 
 ## RTL freeze
 
@@ -87,22 +102,30 @@ Closed:
   (`make hold-report`) gives hold per mode and corner and the hold buffers by stage.
 
 Open:
-- A layout of the current RTL with the current flow, and a `make signoff` run on it in one
-  piece. The sign-off items of the last layout (setup -0.065 ns, electrical, clock-pin slew,
-  shift-mode port skew, 7 antenna nets) stand in signoff/pending until then.
+- A routed layout of the current RTL without router violations, and a `make signoff` run on it
+  in one piece. The sign-off items of the last signed-off layout (setup -0.065 ns, electrical,
+  clock-pin slew, shift-mode port skew, 7 antenna nets) stand in signoff/pending until then.
+- Routing: the global route of the current RTL overflows 1,584 times, most of it over and
+  beside the descriptor SRAM, whose 32 read-data registers stand in the 55 um edge channel
+  below it while their logic lies north of it. Moving the egress pins out from under the
+  macro and routability-driven placement did not remove it, and the detailed route kept 176
+  shorts there (runs/routing.rst). A wider channel or a place for the descriptor whose read
+  face looks at its logic is the next change, from the macro stage.
+- Setup on the routed layout: the routed clock wires add up to 0.9 ns of skew to paths that the
+  tree had within 0.56 ns on placement estimates (runs/parasitics.rst); the clock estimate is
+  to be fitted to the route as the signal estimate was.
 - Insertion delay: the stages above the taps drive 300 to 900 um arms at 0.5 to 1.0 ns each at
   ss_100C_1v60, and the far registers lie 3.7 mm from the clk_core pin, so no domain meets
-  3.5 ns at the slow corner (about 5.5 ns, balanced across the five domains; runs/clock_tree.rst).
-  clk_core's skew on the current RTL's tree is 1.00 ns at ss and 0.62 ns at tt (0.45 ns at
-  ff), from inside the taps; it is to be balanced before routing.
-- The global-route overflows in the channel between the data-SRAM rows have not been worked on
-  since the first layout.
+  3.5 ns at the slow corner (5.2 to 5.9 ns, the five domains within 0.23 ns of each other's
+  means; runs/clock_tree.rst). At tt every domain is under 3.5 ns.
 - Metal fill is left to the chip: the stream's layer map puts fill on the wrong layers.
 - The cell count is more than twice the estimate (storage in flops, depth at the planned 16;
   see the plan's Size section).
-- CI runs its steps in three lanes. With scan_en buffered before placement a measured CI run (commit cd2b0ab with that change)
-  took 32 minutes (flow 30 minutes, global placement 27 of them); the function checks take 6
-  to 8 minutes beside it. The 20-minute aim is not met: global placement is the limit.
+- CI runs its steps in three lanes. A CI run of commit cd2b0ab with the scan_en buffering of
+  commit ca2592f applied took 32 minutes (flow 30, global placement 27), before the
+  routability-driven placement of commit bd52737, which took the global stage from 24 to 31
+  minutes at eight threads. The function checks take 6 to 8 minutes beside it. The 20-minute
+  aim is not met: global placement is the limit.
 
 ## Building and testing
 
