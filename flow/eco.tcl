@@ -84,34 +84,13 @@ foreach inst $changed {
         }
     }
 }
-
-# Nets that the last detailed route left in violation are routed again as well. Over the
-# descriptor SRAM the global route overflowed, and the detailed router then left met1 and met2
-# wires of 13 nets shorted to the macro's obstructions (230 violations after 64 iterations).
-# Routed again alone, each finds a way round.
-set router_report [file dirname $::env(STAGE_INPUT)]/drc.rpt
-if {![file exists $router_report]} {
-    error "no router report beside the input database: $router_report"
-}
-set channel [open $router_report]
-set violated 0
-foreach {- name} [regexp -all -inline {net:(\S+)} [read $channel]] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        error "net $name of the router report is not in the database"
-    }
-    if {[$net getSigType] in {POWER GROUND} || [dict exists $nets $name]} continue
-    dict set nets $name $net
-    incr violated
-}
-close $channel
 foreach net [dict values $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "nets to route again: [dict size $nets], $violated of them from the router's violations"
+puts "nets to route again: [dict size $nets]"
 global_route -end_incremental -congestion_iterations 10 -allow_congestion
 
 # ROUTE
