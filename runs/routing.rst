@@ -227,3 +227,11 @@ whose read face looks at its logic, is the next change. Each reruns the flow fro
 stage (about 65 minutes to the global route), which this session could not fit before its
 sign-off run, so the layout went on to detailed routing with the overflow, as the first layout
 did, and the detailed router is left to clear it.
+
+The first ECO round of this layout (commit 1e435ad) also took the wires off the 10 nets that
+the detailed route left in violation and routed them again with the 384 nets of its repair.
+They went back over the macro, and the router stood at 206 to 215 violations after 20 of its
+iterations, so the round was stopped and the change taken out again. Detailed routing ended
+with 176 shorts, all on met1 and met2 inside the descriptor SRAM's outline, between 13 nets and
+the macro's obstructions. Region adjustments of 1.0 on met1 to met3 over every macro left the
+global route exactly as it was (1,584), since the macro's obstructions already take those layers.
