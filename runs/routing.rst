@@ -230,7 +230,7 @@ did, and the detailed router is left to clear it.
 
 The first ECO round of this layout (commit 1e435ad) also took the wires off the 10 nets that
 the detailed route left in violation and routed them again with the 384 nets of its repair.
-They went back over the macro, and the router stood at 206 to 215 violations after 20 of its
+They went back over the macro, and the router stood at 206 to 215 violations after 43 of its
 iterations, so the round was stopped and the change taken out again. Detailed routing ended
 with 176 shorts, all on met1 and met2 inside the descriptor SRAM's outline, between 13 nets and
 the macro's obstructions. Region adjustments of 1.0 on met1 to met3 over every macro left the
