@@ -92,11 +92,14 @@ if {$bank_b_top > $inner_y - $edge_channel} {
 }
 
 # DESCRIPTORS
-# West of bank A by the south edge, mirrored like the banks so that the face toward the
-# egress pins carries the fewest pins.
+# West of bank A, mirrored like the banks so that the face toward the egress pins carries the
+# fewest pins. It stands 200 um above the south edge: its read data leaves the south face,
+# and in a 55 um edge channel the read-data registers and the cells beside them could reach
+# their logic only across the macro (1,584 global-route overflows and 176 shorts over it).
+set descriptor_channel 200.0
 lassign [macro_size $descriptors] table_width table_height
 set descriptor_x [snap_x [expr {$low_x - $macro_channel - $table_width}]]
-set descriptor_top [top_on_grid [expr {$core_bottom + $edge_channel + $table_height}] up]
+set descriptor_top [top_on_grid [expr {$core_bottom + $descriptor_channel + $table_height}] up]
 place $descriptors $descriptor_x [expr {$descriptor_top - $table_height}] MX
 
 # POLICER
