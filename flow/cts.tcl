@@ -406,31 +406,43 @@ read_sdc constraints/func.sdc
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 1.0 sky130_fd_sc_hd__clkdlybuf4s25_1 0.7 \
     sky130_fd_sc_hd__clkdlybuf4s15_1 0.5 sky130_fd_sc_hd__clkbuf_1 0.25}
 
-proc clock_sinks_below {net} {
-    set sinks {}
+proc clock_nets_below {net} {
+    set found {}
     set nets [list $net]
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
+        lappend found $net
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[string match *diode* $master]} continue
             set output ""
             if {[regexp {__(clkbuf|clkdlybuf4s|buf)_?} $master] && [[$iterm getMTerm] getName] eq "A"} {
                 set output X
             } elseif {[string match *dlclkp* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
                 set output GCLK
             }
-            if {$output ne ""} {
-                set next [[$inst findITerm $output] getNet]
-                if {$next ne "NULL"} {
-                    lappend nets $next
-                }
-            } elseif {![[$inst getMaster] isBlock]} {
-                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {$output ne "" && [[$inst findITerm $output] getNet] ne "NULL"} {
+                lappend nets [[$inst findITerm $output] getNet]
             }
+        }
+    }
+    return $found
+}
+
+proc clock_sinks_below {net} {
+    set sinks {}
+    foreach tree_net [clock_nets_below $net] {
+        foreach iterm [$tree_net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match *diode* $master] || [[$inst getMaster] isBlock]} continue
+            if {([regexp {__(clkbuf|clkdlybuf4s|buf)_?} $master] && $pin eq "A")
+                || ([string match *dlclkp* $master] && $pin eq "CLK")} continue
+            lappend sinks "[$inst getName]/$pin"
         }
     }
     return $sinks
@@ -529,31 +541,6 @@ foreach target $tap_targets {
 # 0.25 ns before the 99th percentile, the 1% above it and two registers beside subtrees left
 # 1.13 ns. Without the SRAM leaf copies, which then missed the cells of the leaves that they copy,
 # an SRAM clock pin was the earliest sink, 0.24 ns before the window.)
-proc clock_nets_below {net} {
-    set found {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        lappend found $net
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            set output ""
-            if {[regexp {__(clkbuf|clkdlybuf4s|buf)_?} $master] && [[$iterm getMTerm] getName] eq "A"} {
-                set output X
-            } elseif {[string match *dlclkp* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-                set output GCLK
-            }
-            if {$output ne "" && [[$inst findITerm $output] getNet] ne "NULL"} {
-                lappend nets [[$inst findITerm $output] getNet]
-            }
-        }
-    }
-    return $found
-}
-
 set leaf_targets {}
 set leaf_means {}
 # Only clk_core's leaves: the four short trees are within 0.3 ns already and get their delay at
