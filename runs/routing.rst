@@ -202,6 +202,11 @@ overflow positions come from its congestion report, summed over 100 um squares.
      - 1,584 (6 / 8)
      - over the descriptor SRAM itself (x 1,300 to 1,700 um, y 200 to 400 um), the 60 um gap
        between it and data bank A, and the edge channel below it
+   * - flow of 4d80328: descriptor SRAM 200 um above the south edge
+     - as above
+     - 175 (5 / 4)
+     - one-track overflows in the channel between the two data-SRAM rows (y 400 to 500 um) and
+       at the descriptor's north-west corner
 
 Cells in the first hot spot covered only 40 to 60% of the rows, so the demand came from wires
 passing through. Routability-driven placement spread the cells (the placer's own congestion
@@ -235,3 +240,11 @@ iterations, so the round was stopped and the change taken out again. Detailed ro
 with 176 shorts, all on met1 and met2 inside the descriptor SRAM's outline, between 13 nets and
 the macro's obstructions. Region adjustments of 1.0 on met1 to met3 over every macro left the
 global route exactly as it was (1,584), since the macro's obstructions already take those layers.
+
+Raising the descriptor SRAM so that 200 um of rows lie between it and the south edge removed
+the cause: its read-data registers and the logic beside them now reach their loads round the
+macro. On the global route of that flow (seven threads, commit 4d80328 with the clock-tree
+stage of 5f54d87) the overflow fell from 1,584 to 175 and the worst setup slack to -0.100 ns
+(TNS -0.202 ns); placement read +0.038 ns and the tree stage +0.016 ns setup and +0.131 ns hold.
+What is left is the one-track overflow between the data-SRAM rows that the first layout also
+had. This layout has not been routed in detail yet.

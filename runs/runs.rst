@@ -189,3 +189,13 @@ otherwise, and the scan controls free.
      - 176 shorts over the descriptor SRAM after 64 iterations
      - 1,198,175 standard-cell
      - routing.rst, parasitics.rst
+   * - descriptor SRAM 200 um above the south edge
+     - commit 621bf37 RTL, flow of commit 4d80328 (tree stage of 5f54d87)
+     - global route
+     - +0.038 at placement, +0.016 after the tree; -0.100 on the global route
+     - -0.202 on the global route
+     - +0.131 after the tree
+     - 175
+     - not run
+     - not read
+     - routing.rst

@@ -23,7 +23,10 @@ in groups (runs/signoff.rst). drc, lvs, routing, ir, gatesim, equiv and rtl pass
 electrical, clocks and antenna fail and are listed in signoff/pending.
 
 The current RTL (commit 621bf37) has been laid out with the flow of commit 52f2443 through
-detailed routing, in a build folder of its own, and stopped there. That layout has a designed
+detailed routing, in a build folder of its own, and stopped there. A third floorplan change
+(commit 4d80328, the descriptor SRAM raised off the south edge) then took the global-route
+overflow from 1,584 to 175 and the global route's setup slack to -0.100 ns; that layout is built
+through the global route only (runs/routing.rst), and the next sign-off run starts from it. That layout has a designed
 clock tree whose skew meets 0.6 ns in every domain at every corner on placement estimates, and
 a clean hold closure (1.85% hold buffers). Its detailed route ended with 176 shorts over the
 descriptor SRAM, where the global route overflowed, and its extracted setup slack before any
@@ -44,7 +47,7 @@ run on it. Figures name the commit or run that made them.
 | hold buffers | under 8% of cell area | 1.85% (2,218 buffers, 22,201 um2) | same |
 | clock skew | 0.6 ns | clk_core 0.556 / 0.400 / 0.292 ns at ss / tt / ff; other domains 0.02 to 0.47 ns | `make check-clock-tree` on the tree, placement estimates, flow of 52f2443 |
 | clock insertion | 3.5 ns | 5.2 to 5.9 ns at ss (miss), 3.0 to 3.4 ns at tt, 2.0 to 2.4 ns at ff | same |
-| global-route overflow | none before detailed routing | 1,584 | global-route stage, flow of 52f2443 |
+| global-route overflow | none before detailed routing | 175 (1,584 with the flow of 52f2443) | global-route stage, flow of 4d80328 |
 | detailed-route violations | none | 176 shorts over the descriptor SRAM | detailed-route stage, flow of 52f2443 |
 | clock-pin slew at tt | 150 ps | 412 ps | sign-off `clocks`, flow of e32f63d (first layout) |
 | scan chains | 8, shift through each | 8 of 2,778 to 2,779 flops, pass | `make check-scan-shift`, flow of e32f63d |
@@ -105,12 +108,10 @@ Open:
 - A routed layout of the current RTL without router violations, and a `make signoff` run on it
   in one piece. The sign-off items of the last signed-off layout (setup -0.065 ns, electrical,
   clock-pin slew, shift-mode port skew, 7 antenna nets) stand in signoff/pending until then.
-- Routing: the global route of the current RTL overflows 1,584 times, most of it over and
-  beside the descriptor SRAM, whose 32 read-data registers stand in the 55 um edge channel
-  below it while their logic lies north of it. Moving the egress pins out from under the
-  macro and routability-driven placement did not remove it, and the detailed route kept 176
-  shorts there (runs/routing.rst). A wider channel or a place for the descriptor whose read
-  face looks at its logic is the next change, from the macro stage.
+- Routing: with the descriptor SRAM at the south edge the global route overflowed 1,584 times
+  and the detailed route kept 176 shorts over the macro. Raised 200 um (commit 4d80328), the
+  overflow is 175, one-track overflows between the data-SRAM rows as on the first layout; that
+  layout has not been routed in detail (runs/routing.rst).
 - Setup on the routed layout: the routed clock wires add up to 0.9 ns of skew to paths that the
   tree had within 0.56 ns on placement estimates (runs/parasitics.rst); the clock estimate is
   to be fitted to the route as the signal estimate was.
