@@ -122,11 +122,10 @@ Open:
 - Metal fill is left to the chip: the stream's layer map puts fill on the wrong layers.
 - The cell count is more than twice the estimate (storage in flops, depth at the planned 16;
   see the plan's Size section).
-- CI runs its steps in three lanes. A CI run of commit cd2b0ab with the scan_en buffering of
-  commit ca2592f applied took 32 minutes (flow 30, global placement 27), before the
-  routability-driven placement of commit bd52737, which took the global stage from 24 to 31
-  minutes at eight threads. The function checks take 6 to 8 minutes beside it. The 20-minute
-  aim is not met: global placement is the limit.
+- CI runs its steps in three lanes. The CI run of commit 2800a5f, with the routability-driven
+  global placement, took 33 minutes (1,994 s); global placement at eight threads, about 31
+  minutes at that setting (24 before commit bd52737), is the limit, and the function checks
+  take 6 to 8 minutes beside it. The 20-minute aim is not met.
 
 ## Building and testing
 
@@ -140,7 +139,7 @@ with the floorplan check (and its planted faults), and `signoff run --early` on 
 global-placement database (build/flow/global/ring_switch.odb). Its three lanes run side by
 side and take 15 cores: 8 for the flow, 6 for the function checks and 1 for the model and
 reset checks. Its last line counts the passed and failed steps. `.ci/run` first installs
-make, python3-pytest and xvfb with apt-get, so it runs as root, and it stops when a tool below
+make and python3-pytest with apt-get, so it runs as root, and it stops when a tool below
 is missing or PDK_ROOT or FLOW_HOME is unset.
 
 The function checks alone, without the layout:
