@@ -92,12 +92,17 @@ $(eval $(call stage,antenna,$(call stage_odb,eco),flow/tree.tcl flow/route.tcl f
 $(eval $(call stage,ties,$(call stage_odb,antenna),flow/tree.tcl flow/route.tcl flow/route_session.tcl))
 $(eval $(call stage,eco2,$(call stage_odb,ties),flow/eco.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl flow/extract.tcl))
 $(eval $(call stage,antenna2,$(call stage_odb,eco2),flow/antenna.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
-$(eval $(call stage,final,$(call stage_odb,antenna2),flow/tree.tcl))
+$(eval $(call stage,eco3,$(call stage_odb,antenna2),flow/eco.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl flow/extract.tcl))
+$(eval $(call stage,antenna3,$(call stage_odb,eco3),flow/antenna.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
+$(eval $(call stage,leaves,$(call stage_odb,antenna3),flow/leaf_slew.tcl flow/extract.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
+$(eval $(call stage,eco4,$(call stage_odb,leaves),flow/eco.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl flow/extract.tcl))
+$(eval $(call stage,antenna4,$(call stage_odb,eco4),flow/antenna.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
+$(eval $(call stage,final,$(call stage_odb,antenna4),flow/tree.tcl))
 
 floorplan: $(call stage_odb,scan)
 place: $(call stage_odb,place)
 cts: $(call stage_odb,cts)
-route: $(call stage_odb,antenna2)
+route: $(call stage_odb,antenna4)
 
 # GDS
 # KLayout streams the final DEF with the cells' and SRAMs' layouts. Its technology file names

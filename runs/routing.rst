@@ -248,3 +248,50 @@ stage of 5f54d87) the overflow fell from 1,584 to 175 and the worst setup slack 
 (TNS -0.202 ns); placement read +0.038 ns and the tree stage +0.016 ns setup and +0.131 ns hold.
 What is left is the one-track overflow between the data-SRAM rows that the first layout also
 had. This layout has not been routed in detail yet.
+
+Detailed route and ECO rounds with the descriptor SRAM raised
+-------------------------------------------------------------
+
+The layout above (flow of commit 4d80328, clock-tree stage of 5f54d87; 175 overflows on the
+global route) was routed in detail by ``make signoff`` at 14 threads. With the overflow off
+the descriptor SRAM the router converged in 22 minutes and left no violation::
+
+    optimization iteration   0: 59,268 violations
+                             1: 23,656
+                             2: 20,926
+                             3:  2,790
+                             4:    237
+                             5:     34
+    guides tiles iteration   6:      0
+
+The ECO rounds that follow read the stage's own extraction (slow corner at maximum RC, fast
+at minimum RC, one session each) before they repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS before repair (ns)
+     - hold before repair (ns)
+     - cells added or resized
+     - nets routed again
+     - router violations after
+   * - eco (on the detailed route)
+     - -0.207 / -0.267
+     - +0.044
+     - 123
+     - 331
+     - 0
+   * - eco2 (after the antenna and tie stages)
+     - -0.157 / -2.529
+     - +0.038
+     - 36
+     - 62
+     - 0
+
+These slacks are the flow's, with the scan controls free: the -0.07 ns paths from scan_en
+that eco2 started from are held by case analysis in sign-off's func mode. The worst func path
+before eco2 ran from ``u_reorder.u_pipeline.p2_q[16]$_DFF_PN0_`` to
+``u_reorder.u_pipeline.p3_owned_partial_q[17]$_DFF_P_`` (-0.157 ns). Between the two
+rounds the antenna stage's diodes and the tie stage's tie cells were placed and their nets
+routed again, and the TNS fell from -0.267 to -2.529 ns.

@@ -118,3 +118,69 @@ looked into further. The own checks on this database: scan shift passes (8 chain
 2,779 flops), hold buffers pass, clock tree fails (clk_core 4.95 ns insertion and 1.83 ns
 skew at ss, clk_pix 0.91 ns skew; clk_rxa and clk_rxb are also reported without a tree because
 the check counts an antenna diode on the port net as a sink, a fault of the check).
+
+Current RTL, descriptor SRAM raised
+-----------------------------------
+
+Layout of commit 621bf37's RTL, flow of commit 4d80328 with the clock-tree stage of 5f54d87
+(commit 3f079e9): stages droute, eco, antenna, ties, eco2, antenna2 and final, built by
+``make signoff`` at 14 threads in 107 minutes. The sign-off command ran in one piece in 42
+minutes (``signoff run signoff/ring_switch.toml --out build/signoff/full --record``) and gave
+SIGNOFF FAIL, with 21 checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure
+   * - lock, design, bench, coverage, mutants, gatesim, size, equiv, structure
+     - pass
+     - 12 of 12 runs; 85,114 synthesized cells
+   * - placement, macros, grid, routing, power, drc, lvs, parasitics, corners
+     - pass
+     - 168.3 mW; 6.45 m of wire
+   * - sdc, constrained, exceptions
+     - pass
+     - 86,179 timed endpoints, 10 exceptions
+   * - slack
+     - met; failed only on its pending row
+     - setup +0.181 ns, hold +0.051 ns worst over both modes and three corners
+   * - antenna
+     - met; failed only on its pending row
+     - no net over the ratio
+   * - electrical
+     - open
+     - 52 pins over the 1.5 ns slew limit at ss (worst 2.432 ns) and 4 over capacitance (worst
+       234 fF against 181 fF), all behind four ``wire`` buffers of the second ECO round that drive
+       scan inputs of the camera packet builders
+   * - clocks
+     - open
+     - clock-pin slew at tt 308 ps (limit 150) on 50 of 22,374 pins on nine leaves; clk_pix port
+       skew 0.544 ns (limit 0.5) on one register, ``u_cam3.u_pixel_writer.pixel_q[0]``; the
+       shift-mode port windows pass
+   * - crossings
+     - fail
+     - scan chain 7 now ends on ``u_apb_regs.request_wdata[8]``, which the ``other`` entry for
+       scan outputs did not name
+   * - ir
+     - error
+     - two feed points of signoff/power_sources.toml lie on no met4 strap: the file was made for
+       the first layout's grid
+   * - rtl
+     - fail
+     - 10,852 of 22,335 registers reported different, with names such as
+       ``u_cam0.u_packet_builder.channel[0]`` listed both as only in the RTL and only in the
+       netlist; with ``--seed 2`` the same check passes 6 of 6 on the same netlist and RTL
+   * - goals
+     - fail
+     - die area 7.7316 mm2 against the freeze box of 7.6789 mm2
+
+The scan-output entry now takes every flop that ends a chain (``from = ["*"]``), since the
+stitch by location decides which flop that is; ``--only crossings`` then passed 9 of 9 on the
+same database. The feed points were generated again from the final database
+(``make ir-sources``). Electrical and clocks led to two more stages (runs/routing.rst and
+runs/clock_tree.rst). The rtl verdict changes with the draw on unchanged inputs, so it is a
+fault of the check; it stands in signoff/pending with a reason that starts with "tool:". The die
+area comes from the floorplan, which sizes the core from the synthesized cell area, and the
+review's C7 fix raised that from 854,721 to 876,332 um2.

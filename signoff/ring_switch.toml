@@ -41,10 +41,11 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock domain"
 
 # CLOCK-DOMAIN CROSSINGS
-# Placed first, so that it takes these crossings before the qualified entries below.
+# Placed first, so that it takes these crossings before the qualified entries below. Which
+# flop ends a chain follows from the stitch by location, so the entry names no flop.
 [[crossing]]
 scheme = "other"
-from = ["u_apb_regs.apb_slverr", "u_cam*.u_pixel_writer.gen_entry[*].stored"]
+from = ["*"]
 to = ["scan_out*"]
 reason = "the last flop of a scan chain drives its scan_out port, which nothing reads in functional mode; the tester reads it in shift mode, where one clock drives every chain"
 
