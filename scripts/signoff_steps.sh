@@ -26,7 +26,7 @@ step() {
 step layout make THREADS="$threads" views
 
 # SIGN-OFF COMMAND
-step signoff signoff run signoff/ring_switch.toml --out build/signoff/full --record
+step signoff signoff run signoff/ring_switch.toml -j "$threads" --out build/signoff/full --record
 grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" build/signoff_steps/signoff.log | sed 's/^/      /'
 
 # OWN CHECKS
@@ -44,6 +44,9 @@ step clock-tree-bad make check-clock-tree-bad
 step hold-report make hold-report HOLD_SPEF_DIR="$spef_dir"
 step ir-sources make ir-sources-check
 step ir-sources-bad make ir-sources-bad
+# Stands in for the sign-off rtl check, whose verdict on this design changes with its draw.
+step rtl-match make check-rtl-match
+step rtl-match-bad make check-rtl-match-bad
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
