@@ -330,8 +330,11 @@ showed no fault.
        notch-corner pin at the slow corner.
      - Own clock-tree check at the clock-tree stage (runs/clock_tree.rst,
        flow of 52f2443: skew 0.56 ns at ss in clk_core, every domain
-       within 0.6 ns at every corner, insertion 5.2 to 5.9 ns at ss). Not
-       yet run on a final database of the current RTL.
+       within 0.6 ns at every corner, insertion 5.2 to 5.9 ns at ss), and on
+       the final database of the sign-off run of commit 74d5cf6 with its
+       extraction: skew at ss 0.76 ns in clk_core and 1.21 ns in clk_pix
+       (one early port register), the other domains within 0.32 ns;
+       insertion 5.4 to 6.0 ns at ss. Open.
    * - DR22
      - Fitting placement RC to the whole gap between placement and
        global-route timing, or trusting ideal clocks at placement, leaves
@@ -342,13 +345,17 @@ showed no fault.
        0.75 ns of setup uncertainty, which the sign-off SDC does not carry.
      - Agreement table in runs/parasitics.rst; on the current RTL the
        data part agrees and the routed clock adds up to 0.9 ns of skew
-       (section "Current RTL")
+       (section "Current RTL"). With the descriptor SRAM raised, the
+       global route read -0.100 ns and the first extraction -0.207 ns
+       (runs/routing.rst)
    * - DR23
      - A tree built to 150 ps at tt passes the clock-slew limit by nothing.
      - minor
      - Leaves of at most 20 sinks within 100 um, driven by ``clkbuf_8`` or
        ``clkbuf_16``.
-     - Sign-off clocks on the routed database
+     - Sign-off clocks on the routed database of commit 74d5cf6: 33 of
+       22,374 pins over 150 ps at tt, worst 279 ps, on leaves whose sinks
+       are spread wide. Open.
    * - DR24
      - One tap per SRAM group reaches far macros through 1.4 mm of wire,
        while their read-data registers sit under another tap, and at ff a
@@ -361,13 +368,18 @@ showed no fault.
        on clock to Q, more than the 10% floor; the affected margins are
        estimates.
      - Sign-off slack (hold at ff) and the hold report, SRAM-launched paths
-       listed apart. Run on the first layout (runs/hold.rst); not yet on a
-       final database of the current RTL.
+       listed apart (runs/hold.rst). On the final database of commit
+       74d5cf6: hold +0.053 ns at ff, SRAM-launched paths +6.254 ns at ff
+       (estimates).
    * - DR25
      - The size was corrected to 0.855 mm2 of cells but the floorplan still
        derived a 5.1 mm2 core from 0.46 mm2.
      - serious
-     - The floorplan uses the freeze outline (box of 3,278.88 by 2,341.92 um,
-       L core 6.18 mm2); placed and synthesized counts are reported side by
-       side.
-     - Floorplan check in CI; sign-off goal on ``die_area_um2``
+     - The floorplan sizes the L core from the synthesized cell area at the
+       freeze utilization, which gave the freeze box of 3,278.88 by
+       2,341.92 um on the frozen RTL; placed and synthesized counts are
+       reported side by side.
+     - Floorplan check in CI (7 of 7). The sign-off goal on
+       ``die_area_um2`` is missed on the run of commit 74d5cf6, 7.7316 mm2
+       against 7.6789 mm2, since the C7 fix grew the cell area and so the
+       box. Open.

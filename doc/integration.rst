@@ -46,11 +46,50 @@ shown. A ring receive clock is recovered from the upstream switch's
 ``clk_core``, and the reservation cap and the receive FIFOs assume at most
 200 ppm between the core clocks of two neighbouring switches.
 
-Inside the block each clock has its own tree, with an insertion delay of at
-most 3.5 ns at the slow corner and a skew of at most 0.6 ns. The Liberty view
-carries the insertion delays. Port budgets count from the mean clock arrival
-at the port registers, so the chip's side of each interface must allow for
-that delay.
+Inside the block each clock has its own tree. The specification's targets are
+an insertion delay of at most 3.5 ns and a skew of at most 0.6 ns. The Liberty
+views carry the insertion delays. Port budgets count from the mean clock
+arrival at the port registers, so the chip's side of each interface must allow
+for that delay.
+
+We measured the insertion delay on the final database of the sign-off run of
+commit 74d5cf6, with that run's extraction at each corner (``make
+check-clock-tree``). The figures are the latest and mean late rising arrival
+at the register and SRAM clock pins of each domain, in ns. Every domain misses
+3.5 ns at ss_100C_1v60, and clk_core and clk_pix miss the skew target there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - ss_100C_1v60 latest / mean
+     - tt_025C_1v80 latest / mean
+     - ff_n40C_1v95 latest / mean
+   * - ``clk_core``
+     - 6.03 / 5.56
+     - 3.38 / 3.10
+     - 2.19 / 2.02
+   * - ``clk_rxa``
+     - 5.39 / 5.34
+     - 2.97 / 2.94
+     - 1.94 / 1.93
+   * - ``clk_rxb``
+     - 5.78 / 5.57
+     - 3.31 / 3.14
+     - 2.17 / 2.06
+   * - ``clk_pix``
+     - 5.93 / 5.58
+     - 3.30 / 3.10
+     - 2.15 / 2.02
+   * - ``pclk``
+     - 5.46 / 5.40
+     - 3.14 / 3.10
+     - 2.09 / 2.07
+
+The domain means lie within 0.24 ns of each other at ss and 0.20 ns at tt,
+which keeps the shift-mode port registers of all five domains within a 0.35 ns
+window around their common mean (sign-off ``clocks``, limit 1.2 ns).
 
 
 Resets
@@ -121,9 +160,10 @@ inside the block and must be checked again.
 The specification's limit of 3% static drop per rail covers the whole path
 from the chip's supply to our cells, because the drops of the two levels add.
 The block's own drop, from the feed points down, is measured by the sign-off
-run at the typical corner, with each SRAM at its Liberty power plus 4 mW. The
-chip's met5 grid must keep its drop to the feed points within what is left of
-the 3% after the block's figure in the run table.
+run at the typical corner, with each SRAM at its Liberty power plus 4 mW. In
+the sign-off run of commit 74d5cf6 it was 0.56% on VDD (10.1 mV) and 0.65% on
+VSS (11.7 mV) at 168 mW, so the chip's met5 grid must keep its own drop to the
+feed points within 2.4% of the supply on each rail.
 
 
 Scan

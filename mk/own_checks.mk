@@ -58,7 +58,8 @@ hold-report:
 # CLOCK TREE
 # Three faulty inputs: the placed database, whose clocks have no tree yet, a copy of the
 # checked one with a single register clocked late, and a copy with a register on the pclk
-# port net beside an antenna diode. A copy with the diode alone must pass for pclk.
+# port net beside an antenna diode. A copy with the diode alone must give pclk the sinks of
+# the checked database at every corner.
 # CLOCK_SPEF_DIR (one CORNER.spef each) replaces the wire estimates on the checked database.
 CLOCK_TREE := openroad -exit -no_init -threads 1 scripts/clock_tree.tcl
 CLOCK_SPEF_DIR ?=
@@ -86,11 +87,14 @@ check-clock-tree-bad: $(CLOCK_BAD_ODB) $(CLOCK_DIODE_ODB) $(CLOCK_PORT_ODB)
 	  CHECK_ODB=$(CLOCK_BAD_ODB) SPEF_DIR= $(CLOCK_TREE))
 	$(call expect_failure,$(OWN_BUILD)/clock_port/check.log,$(PORT_SINK_FAULT),\
 	  CHECK_ODB=$(CLOCK_PORT_ODB) SPEF_DIR= $(CLOCK_TREE))
+	@CHECK_ODB=$(CLOCK_ODB) SPEF_DIR= $(CLOCK_TREE) > $(OWN_BUILD)/clock_port/good.log 2>&1 || true
 	@CHECK_ODB=$(CLOCK_DIODE_ODB) SPEF_DIR= $(CLOCK_TREE) > $(OWN_BUILD)/clock_port/diode.log 2>&1 || true
 	@if grep -- "pclk: no clock tree" $(OWN_BUILD)/clock_port/diode.log; then echo "an antenna diode was taken for a sink"; exit 1; fi
-	@test $$(grep -c "^PASS .* pclk:" $(OWN_BUILD)/clock_port/diode.log) -eq 3 \
-	  || { tail -20 $(OWN_BUILD)/clock_port/diode.log; echo "pclk did not pass at every corner with a diode on its port net"; exit 1; }
-	@grep "^PASS .* pclk:" $(OWN_BUILD)/clock_port/diode.log
+	@grep -oE '^(PASS|FAIL) \S+ pclk: [0-9]+ sinks' $(OWN_BUILD)/clock_port/good.log | cut -d' ' -f2- > $(OWN_BUILD)/clock_port/good.sinks
+	@grep -oE '^(PASS|FAIL) \S+ pclk: [0-9]+ sinks' $(OWN_BUILD)/clock_port/diode.log | cut -d' ' -f2- > $(OWN_BUILD)/clock_port/diode.sinks
+	@test $$(wc -l < $(OWN_BUILD)/clock_port/good.sinks) -eq 3 && cmp -s $(OWN_BUILD)/clock_port/good.sinks $(OWN_BUILD)/clock_port/diode.sinks \
+	  || { tail -20 $(OWN_BUILD)/clock_port/diode.log; echo "pclk's sinks changed with a diode on its port net"; exit 1; }
+	@cat $(OWN_BUILD)/clock_port/diode.sinks
 
 # IR FEED POINTS
 # The generated fragment is committed for the sign-off configuration to include.
@@ -113,3 +117,20 @@ ir-sources-check:
 	openroad -python -no_init scripts/ir_sources.py $(IR_ODB) $(OWN_BUILD)/power_sources.toml
 	diff -q <(grep -v '^#' signoff/power_sources.toml) <(grep -v '^#' $(OWN_BUILD)/power_sources.toml) \
 	  || { echo "signoff/power_sources.toml is stale: run make ir-sources"; exit 1; }
+
+# RTL AGAINST THE SYNTHESIZED NETLIST
+RTL_NETLIST ?= $(SYNTH_NETLIST)
+RTL_MATCH_BAD_NETLIST := $(OWN_BUILD)/rtl_match_fault/$(DESIGN).v
+
+.PHONY: check-rtl-match check-rtl-match-bad
+
+check-rtl-match:
+	scripts/rtl_match.sh $(RTL_NETLIST) $(OWN_BUILD)/rtl_match
+
+$(RTL_MATCH_BAD_NETLIST): tests/cases/rtl_match_fault.py $(RTL_NETLIST)
+	@mkdir -p $(@D)
+	python3 tests/cases/rtl_match_fault.py $(RTL_NETLIST) $@ > $(@D)/fault.log
+
+check-rtl-match-bad: $(RTL_MATCH_BAD_NETLIST)
+	$(call expect_failure,$(OWN_BUILD)/rtl_match_fault/check.log,rtl_match: FAIL,\
+	  scripts/rtl_match.sh $(RTL_MATCH_BAD_NETLIST) $(OWN_BUILD)/rtl_match_fault/check)

@@ -440,3 +440,57 @@ within 0.23 ns. After repair: setup +0.039 ns, hold +0.119 ns, 2,215 hold buffer
 stage. On the extraction of the detailed route, before ECO, the worst setup path has 0.89 ns of
 clock skew against it (runs/parasitics.rst), so the routed tree is wider than this table. The
 own check was not run on an extraction of this layout; that is part of the next sign-off run.
+
+Clock-pin slew on the routed leaves
+-----------------------------------
+
+The sign-off run on the raised-descriptor layout (runs/signoff.rst) found 50 of 22,374 clock
+pins over the 150 ps slew limit at tt_025C_1v80, worst 308 ps at
+``u_cam3.u_pixel_writer.pixel_q[0]``, which was also the one clk_pix port register outside its
+0.5 ns window (0.544 ns early). Every such pin sat on a leaf whose ``clkbuf_16`` reaches its
+sinks over a long routed wire: the camera packet builders' word gates on the clock-gate tap,
+two clk_pix entry-gate leaves, the rx_fifo_b port registers and one read-data leaf of the
+token bucket. The tree itself was built to about 120 ps on placement estimates, which do not see
+those wires.
+
+The leaf stage (flow/leaves.tcl) extracts the routed database at nominal RC, lists every clock
+pin over 135 ps at tt in a session of its own (flow/leaf_slew.tcl), and then moves each leaf's
+listed pins to a driver at their centre. Where every sink of a leaf is listed, the leaf's own
+driver moves; otherwise a copy of it, driven from the same net, takes the listed pins, so that
+they stay at the leaf's depth. The fourth ECO round then repairs setup and hold on the new
+extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaf net
+     - pins over 135 ps
+     - change
+   * - clknet_leaf_43_clk_core_tap_6_net
+     - 20 of 20
+     - driver moved
+   * - clknet_2_3__leaf_clk_core_gate_tap_1_net
+     - 19 of 19
+     - driver moved
+   * - clknet_leaf_4_clk_core_tap_7_net
+     - 16 of 17
+     - copy of the driver
+   * - clknet_2_1__leaf_clk_core_gate_tap_1_net
+     - 13 of 13
+     - driver moved
+   * - clknet_3_4__leaf_clk_rxb_regs
+     - 12 of 12
+     - driver moved
+   * - clknet_2_0__leaf_clk_core_gate_tap_1_net
+     - 10 of 10
+     - driver moved
+   * - clknet_leaf_5_clk_pix, clknet_leaf_7_clk_pix
+     - 4 of 4 each
+     - drivers moved
+   * - clknet_1_0__leaf_clk_pix_regs
+     - 1 of 12
+     - copy of the driver
+
+The stage routed its 17 touched clock nets with no violation. The fourth ECO round then read
++0.186 ns setup and +0.017 ns hold on its extraction (both corners in one session, scan
+controls free) and added or resized 5 cells, 4 of them hold buffers.

@@ -89,3 +89,75 @@ which has not been made on this layout::
 
 Worst hold slack is +0.348, +0.125 and +0.040 ns at ss, tt and ff in func, and +0.384, +0.125
 and +0.040 ns in shift. SRAM-launched paths were not listed apart on this database.
+
+Sign-off run of commit 74d5cf6
+------------------------------
+
+Database: the final database of the ``make signoff`` run on commit 74d5cf6 (runs/signoff.rst),
+with the parasitics that its sign-off run extracted. Made by ``make hold-report
+HOLD_SPEF_DIR=build/signoff/full/parasitics`` as a step of that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - worst hold slack (ns)
+     - violating endpoints
+     - worst endpoint (startpoint)
+   * - func
+     - ss_100C_1v60
+     - +0.212
+     - 0
+     - ``u_cam3.u_packet_builder.gen_buffer[0].gen_word[4].stored[3]$_DFF_P_/SCD``
+       (``scan_in[2]``)
+   * - func
+     - tt_025C_1v80
+     - +0.111
+     - 0
+     - same
+   * - func
+     - ff_n40C_1v95
+     - +0.053
+     - 0
+     - ``u_cam2.u_packet_builder.gen_buffer[0].gen_word[5].stored[8]$_DFF_P_/SCD``
+       (``u_policer.full_drop[1]``)
+   * - shift
+     - ss_100C_1v60
+     - +0.197
+     - 0
+     - ``u_reset_pix.stage2_q$_DFF_PN0_/RESET_B`` (``rst_pix_n``, removal)
+   * - shift
+     - tt_025C_1v80
+     - +0.044
+     - 0
+     - same
+   * - shift
+     - ff_n40C_1v95
+     - +0.053
+     - 0
+     - as func at ff
+
+The sign-off command's own slack check on the same database reads within 0.04 ns of these:
+hold +0.250, +0.120 and +0.053 ns at ss, tt and ff in func, and its worst min-delay figure is
+the shift-mode removal check on ``rst_pix_n`` at tt, +0.027 ns.
+
+SRAM-launched paths (read data into the 256 read-data registers) are estimates, since the
+SRAMs have a typical view only and the constraints derate their early delays to 0.65 at every
+corner. Their worst hold slack is +5.810, +6.062 and +6.254 ns at ss, tt and ff in func, with no
+violating endpoint. In shift mode the read-data registers take their scan input, so no SRAM
+path is checked.
+
+From the report::
+
+    Hold buffers: 1927, 19288 um2 of 1211705 um2 standard-cell area (1.59%, budget 8%).
+    stage    repair      binding              buffers  area_um2  share_%
+    cts      func        func/ff_n40C_1v95       1915     19168     1.58
+    eco4     func        func/ff_n40C_1v95          4        40     0.00
+    shift    shift       shift/ff_n40C_1v95         2        20     0.00
+    all      -           all                     1927     19288     1.59
+
+The clock-tree stage added 1,916 of the 1,927 buffers, the shift stage 3 and the four ECO
+rounds 8 (1, 2, 1 and 4). Against the 8% budget the hold buffers take 1.59% of standard-cell
+area. All but two bind at ff: one binds at tt in shift mode and one has no hold path left
+through it.

@@ -138,3 +138,42 @@ of skew against the path, where the tree on placement estimates had no more than
 between any two clk_core sinks. The clock wires are estimated as met3 throughout, and the routed
 leaves of the crowded edge channel and of the delay-cell leaves differ from that in both
 directions. The clock estimate was not fitted again in this session.
+
+Raised descriptor SRAM
+----------------------
+
+Flow of commit 4d80328 with the clock-tree stage of 5f54d87, slacks at ss_100C_1v60 in the
+flow's own sessions (scan controls free), and the sign-off command's figure on the final
+database of the run of commit 74d5cf6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - parasitics
+     - WNS (ns)
+     - TNS (ns)
+   * - placement
+     - placement, by layer
+     - +0.038
+     - 0
+   * - clock tree
+     - placement, by layer
+     - +0.016
+     - 0
+   * - global route
+     - global route
+     - -0.100
+     - -0.202
+   * - detailed route, before the first ECO round
+     - extraction, max RC
+     - -0.207
+     - -0.267
+   * - final, sign-off
+     - sign-off extraction
+     - +0.181
+     - 0
+
+With the edge channel under the descriptor SRAM gone, the extraction reads only 0.11 ns under
+the global route, against 0.9 ns on the layout above, which suggests that most of that gap was the routed
+clock of the crowded channel. The clock estimate has still not been fitted to the route.

@@ -288,6 +288,18 @@ at minimum RC, one session each) before they repair:
      - 36
      - 62
      - 0
+   * - eco3 (after the second antenna stage)
+     - +0.187 / 0
+     - +0.041
+     - 7 (10 slew misses, 1 hold buffer)
+     - 12
+     - 0
+   * - eco4 (after the leaf stage, runs/clock_tree.rst)
+     - +0.186 / 0
+     - +0.017
+     - 5 (4 hold buffers)
+     - 10
+     - 0
 
 These slacks are the flow's, with the scan controls free: the -0.07 ns paths from scan_en
 that eco2 started from are held by case analysis in sign-off's func mode. The worst func path
@@ -295,3 +307,10 @@ before eco2 ran from ``u_reorder.u_pipeline.p2_q[16]$_DFF_PN0_`` to
 ``u_reorder.u_pipeline.p3_owned_partial_q[17]$_DFF_P_`` (-0.157 ns). Between the two
 rounds the antenna stage's diodes and the tie stage's tie cells were placed and their nets
 routed again, and the TNS fell from -0.267 to -2.529 ns.
+
+The sign-off run on the layout that ended with eco2 met setup and hold (+0.181 and +0.051 ns)
+but found 52 slew and 4 capacitance misses, all behind four ``wire`` buffers that eco2's
+``repair_design`` had put on long scan-input nets of the camera packet builders. Nets that a
+round creates have no parasitics until the next extraction, so eco2 saw those wires only by
+the wire-load fallback (EST-0027). The third round, on the extraction of the second, found the
+10 slew misses and mended them with 4 resizes and 2 buffers.

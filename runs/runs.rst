@@ -199,3 +199,23 @@ otherwise, and the scan controls free.
      - not run
      - not read
      - routing.rst
+   * - descriptor SRAM raised, routed in detail, two ECO rounds, sign-off run
+     - commit 621bf37 RTL, flow of commit 4d80328 (tree stage of 5f54d87)
+     - sign-off (commit 3f079e9)
+     - -0.207 extracted before ECO; +0.181 at sign-off
+     - 0 at sign-off
+     - +0.051 at sign-off
+     - 175
+     - 0 after 6 iterations; sign-off drc and lvs pass
+     - 1,211,580 (sign-off)
+     - routing.rst, signoff.rst
+   * - third and fourth ECO rounds and the leaf stage, sign-off run
+     - commit 621bf37 RTL, flow of commit 74d5cf6
+     - sign-off (``make signoff``)
+     - +0.181 at sign-off
+     - 0
+     - +0.027 at sign-off (removal, shift, tt); 1,927 hold buffers (1.59%)
+     - 175
+     - 0; sign-off drc and lvs pass
+     - 1,211,705 standard-cell; 1,211,700 (sign-off)
+     - signoff.rst, hold.rst, clock_tree.rst

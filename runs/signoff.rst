@@ -184,3 +184,86 @@ runs/clock_tree.rst). The rtl verdict changes with the draw on unchanged inputs,
 fault of the check; it stands in signoff/pending with a reason that starts with "tool:". The die
 area comes from the floorplan, which sizes the core from the synthesized cell area, and the
 review's C7 fix raised that from 854,721 to 876,332 um2.
+
+Current RTL, four ECO rounds and the leaf stage
+-----------------------------------------------
+
+``make signoff THREADS=14`` on commit 74d5cf6: the layout with the new eco3, antenna3,
+leaves, eco4 and antenna4 stages, the views, the sign-off command in one piece (39 minutes) and
+the own checks. Its build folder already held the stages up to the leaf stage, built earlier
+from the same files, so this run built eco4 onwards (20 minutes). SIGNOFF FAIL, 25 checks
+passed; the figures went to runs/signoff.csv (``--record``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure
+   * - lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings
+     - pass
+     - 12 of 12 runs, throughput 996 per mille, latency 10 cycles; 98.3% lines, 95.7%
+       branches; mutants 27 of 30 and 18 of 20
+   * - placement, macros, grid, routing, antenna, power, ir, drc, lvs, parasitics, corners
+     - pass
+     - 168.4 mW; IR drop 0.56% (VDD) and 0.65% (VSS); no antenna net
+   * - sdc, constrained, exceptions
+     - pass
+     - 86,179 timed endpoints
+   * - slack
+     - pass
+     - setup +0.181 ns at ss; hold +0.053 ns at ff in both modes; removal +0.027 ns (shift,
+       tt, ``rst_pix_n``)
+   * - electrical
+     - fail
+     - 23 pins over 1.5 ns slew at ss (worst 1.552 ns), one clock delay cell at 81.97 fF
+       against 81.49
+   * - clocks
+     - fail
+     - 33 of 22,374 clock pins over 150 ps at tt (worst 279 ps, ``scan_lockup_6_0/GATE_N``);
+       clk_pix port window 0.812 ns at ss on ``u_cam3.u_pixel_writer.pixel_q[0]``; shift-mode
+       window 0.351 ns against 1.2
+   * - rtl
+     - fail
+     - the same 10,852 registers as in the run before
+   * - goals
+     - open
+     - die area 7.7316 mm2 against 7.6789
+
+Against the run before, electrical fell from 52 to 23 slew misses and from 4 to 1
+capacitance misses, and the clock-pin slew misses from 50 to 33. The clk_pix port register
+that the leaf stage gave a driver of its own moved from 0.544 to 0.812 ns early: its long leaf
+wire had been delaying it, and the stage took that wire away without adding delay. The worst
+hold slack fell from +0.051 to +0.027 ns.
+
+The own checks of the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan and scan targets, and the planted faults
+     - pass, 7 of 7
+   * - four-state reset and its planted fault
+     - pass
+   * - scan shift through all chains, and the planted fault
+     - pass, 8 chains of 2,796 to 2,797 flops
+   * - hold-buffer area, and the planted fault
+     - pass, 1.59% (1,927 buffers)
+   * - clock tree on the sign-off extraction
+     - fail: clk_core skew 0.755 ns and clk_pix 1.206 ns at ss, clk_pix 0.663 ns at tt;
+       insertion 5.39 to 6.03 ns at ss in every domain
+   * - clock-tree planted faults
+     - fail in the run: the diode case required pclk to pass at every corner, and pclk misses
+       3.5 ns of insertion at ss with or without the diode. The case now compares pclk's sinks
+       with those of the checked database, and ``make check-clock-tree-bad`` alone on the same
+       database then passed (89 sinks at each corner)
+   * - hold report and IR feed points, with their planted fault
+     - pass (runs/hold.rst)
+   * - RTL match (Yosys equivalence of the RTL and the synthesized netlist)
+     - fail: the proof timed out after 300 s, and the check fails on the good netlist as well,
+       so it is not yet a stand-in
+
+``signoff run --only rtl --seed 2`` on this run's final netlist passed 6 of 6, as it did on the
+run before, where the default draw fails.

@@ -10,57 +10,57 @@ L-shaped outline whose north-east notch holds the ring PHY.
 
 ![Routed ring_switch](runs/layout.png)
 
-The picture is the routed layout of the flow of commit e32f63d on the RTL of commit 1980026
-(runs/signoff.rst), the last layout that went through sign-off.
+The picture is the final routed database of the sign-off run below (met1 blue, met2 red, met3
+green, met4 gold; the notch is hatched).
 
 ## Status
 
 The design is **not signed off**, and release 1.0 has not been made (see "Release" below).
 
-The last layout with a sign-off run is that of the flow of commit e32f63d on the RTL of commit
-1980026: routed, streamed to GDS, with its hand-off views, and every sign-off check run on it
-in groups (runs/signoff.rst). drc, lvs, routing, ir, gatesim, equiv and rtl pass there; slack,
-electrical, clocks and antenna fail and are listed in signoff/pending.
-
-The current RTL (commit 621bf37) has been laid out with the flow of commit 52f2443 through
-detailed routing, in a build folder of its own, and stopped there. A third floorplan change
-(commit 4d80328, the descriptor SRAM raised off the south edge) then took the global-route
-overflow from 1,584 to 175 and the global route's setup slack to -0.100 ns; that layout is built
-through the global route only (runs/routing.rst), and the next sign-off run starts from it. That layout has a designed
-clock tree whose skew meets 0.6 ns in every domain at every corner on placement estimates, and
-a clean hold closure (1.85% hold buffers). Its detailed route ended with 176 shorts over the
-descriptor SRAM, where the global route overflowed, and its extracted setup slack before any
-ECO is -1.177 ns, mostly clock skew that the routed clock wires add (runs/routing.rst,
-runs/parasitics.rst). The ECO, antenna, GDS and view stages and the sign-off run have not been
-run on it. Figures name the commit or run that made them.
+All figures in this section come from one `make signoff` run at 14 threads on commit 74d5cf6
+(RTL of commit 621bf37, unchanged since), recorded in runs/signoff.rst: the layout, the views,
+`signoff run signoff/ring_switch.toml` in one piece, and the own checks. It was not a clean
+checkout. The run's build folder already held the stages up to the leaf stage, built earlier
+from the same files (each stage is keyed on the content of its inputs), so the run itself
+built the fourth ECO round onwards. The sign-off command gave SIGNOFF FAIL with 25 checks passed. Setup, hold, antennas,
+routing, DRC, LVS, IR drop, crossings and equivalence with the synthesized netlist pass. Four
+items are open: a few electrical and clock-pin slew misses, one clk_pix port register outside
+its window, the rtl check (a fault of the check, see signoff/pending) and the die-area goal.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ring throughput at full load | at least 995 per mille | 996 | bench `workload`, commit 621bf37 |
-| through latency, nothing inserted | at most 11 core cycles | 10 | bench `through`, commit 621bf37 |
-| bench runs passing | 12 of 12 | 12 of 12 | `signoff run --only bench`, commit 621bf37 |
-| coverage | 90% of lines and branches | 98.3% of lines, 95.7% of branches | `signoff run --only coverage`, commit 621bf37 |
-| mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | `signoff run --only mutants`, commit 621bf37 |
-| standard cells | about 37,000 (ceiling 74,000) | 85,114 synthesized (82,454 before C7) | synthesis of commit 621bf37 |
-| setup at ss_100C_1v60 | met | +0.039 ns after the tree (placement estimates); -0.280 ns on the global route; -1.177 ns extracted before ECO | stage logs, flow of 52f2443 |
-| hold, both modes, every corner | met | +0.040 ns worst (ff, both modes), +0.125 ns at tt, +0.348 ns at ss | `make check-hold-buffers` on the detailed route, flow of 52f2443 |
-| hold buffers | under 8% of cell area | 1.85% (2,218 buffers, 22,201 um2) | same |
-| clock skew | 0.6 ns | clk_core 0.556 / 0.400 / 0.292 ns at ss / tt / ff; other domains 0.02 to 0.47 ns | `make check-clock-tree` on the tree, placement estimates, flow of 52f2443 |
-| clock insertion | 3.5 ns | 5.2 to 5.9 ns at ss (miss), 3.0 to 3.4 ns at tt, 2.0 to 2.4 ns at ff | same |
-| global-route overflow | none before detailed routing | 175 (1,584 with the flow of 52f2443) | global-route stage, flow of 4d80328 |
-| detailed-route violations | none | 176 shorts over the descriptor SRAM | detailed-route stage, flow of 52f2443 |
-| clock-pin slew at tt | 150 ps | 412 ps | sign-off `clocks`, flow of e32f63d (first layout) |
-| scan chains | 8, shift through each | 8 of 2,778 to 2,779 flops, pass | `make check-scan-shift`, flow of e32f63d |
-| static IR drop | 3% per rail | pass | sign-off `ir`, flow of e32f63d |
-| DRC, LVS | clean | clean | sign-off `drc`, `lvs`, flow of e32f63d |
-| antennas | none | 7 nets | sign-off `antenna`, flow of e32f63d |
+| ring throughput at full load | at least 995 per mille | 996 | sign-off `bench`, run above |
+| through latency, nothing inserted | at most 11 core cycles | 10 | same |
+| bench runs passing | 12 of 12 | 12 of 12 (19 of 19 items) | same |
+| coverage | 90% of lines and branches | 98.3% of lines, 95.7% of branches | sign-off `coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | sign-off `mutants` |
+| standard cells | about 37,000 (ceiling 74,000) | 85,114 synthesized | sign-off `size` |
+| setup, func, ss_100C_1v60 | met | +0.181 ns | sign-off `slack` |
+| hold, func | met at every corner | +0.250 / +0.120 / +0.053 ns at ss / tt / ff | sign-off `slack` |
+| hold, shift | met at every corner | +0.246 / +0.120 / +0.053 ns at ss / tt / ff | sign-off `slack` |
+| hold buffers | under 8% of cell area | 1.59% (1,927 buffers, 19,288 um2) | `make check-hold-buffers` |
+| clock-pin slew at tt | 150 ps | 279 ps on 33 of 22,374 pins (miss) | sign-off `clocks` |
+| port-register window, func | 0.5 ns (pclk 0.6) | 0.35 ns clk_core; 0.81 ns clk_pix on one register (miss) | sign-off `clocks` |
+| port-register window, shift | 1.2 ns | 0.35 ns | sign-off `clocks` |
+| clock skew | 0.6 ns | clk_core 0.76 / 0.45 / 0.29 ns, clk_pix 1.21 / 0.66 / 0.44 ns at ss / tt / ff (miss); others at most 0.32 ns | `make check-clock-tree` on the sign-off extraction |
+| clock insertion | 3.5 ns | 5.4 to 6.0 ns at ss (miss), 3.0 to 3.4 ns at tt, 1.9 to 2.2 ns at ff | same |
+| electrical | no slew, capacitance or fanout miss | 23 pins up to 1.552 ns slew at ss against 1.5, one clock delay cell at 81.97 fF against 81.49 (miss) | sign-off `electrical` |
+| global-route overflow | none before detailed routing | 175 | global-route stage |
+| detailed-route violations | none | 0 after every route stage | route stages, sign-off `routing` |
+| antennas | none | 0 | sign-off `antenna` |
+| static IR drop | 3% per rail | 0.56% VDD, 0.65% VSS | sign-off `ir` |
+| DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
+| scan chains | 8, shift through each | 8 of 2,796 to 2,797 flops, pass | `make check-scan-shift` |
+| power | | 168.4 mW at tt on the bench workload | sign-off `power` |
+| die area | freeze box, 7.679 mm2 | 7.732 mm2 (miss) | sign-off `goals` |
 
 ## Release
 
 Release 1.0 is to rest on one `make signoff` run from a clean checkout of the release commit,
 with `signoff run signoff/ring_switch.toml --release` on it if that run gives SIGNOFF PASS.
-No such run has been made on the current RTL, so there is no release 1.0 and the design is not
-signed off. Every item in signoff/pending and under "Open" below stands against it.
+The run above gave SIGNOFF FAIL, so `--release` was not run, there is no release 1.0 and the
+design is not signed off. Every item in signoff/pending and under "Open" below stands against
+it.
 
 ## RTL freeze
 
@@ -101,27 +101,43 @@ Closed:
   hand-off views (`make views`).
 - Own checks in `make signoff`, each rejecting a faulty input of its own: floorplan and scan
   targets, four-state reset simulation, scan shift through all chains, hold-buffer area,
-  insertion delay and skew per domain at three corners, IR feed points. The hold report
+  insertion delay and skew per domain at three corners, IR feed points (the RTL match check
+  is the exception, see "Open"). The hold report
   (`make hold-report`) gives hold per mode and corner and the hold buffers by stage.
 
+Also closed, on the run above: setup and hold in both modes at all three corners, antennas,
+routing with no violation, DRC, LVS, static IR drop, crossings, and the port-register windows
+in shift mode (0.35 ns, against 3.07 ns on the first layout).
+
 Open:
-- A routed layout of the current RTL without router violations, and a `make signoff` run on it
-  in one piece. The sign-off items of the last signed-off layout (setup -0.065 ns, electrical,
-  clock-pin slew, shift-mode port skew, 7 antenna nets) stand in signoff/pending until then.
-- Routing: with the descriptor SRAM at the south edge the global route overflowed 1,584 times
-  and the detailed route kept 176 shorts over the macro. Raised 200 um (commit 4d80328), the
-  overflow is 175, one-track overflows between the data-SRAM rows as on the first layout; that
-  layout has not been routed in detail (runs/routing.rst).
-- Setup on the routed layout: the routed clock wires add up to 0.9 ns of skew to paths that the
-  tree had within 0.56 ns on placement estimates (runs/parasitics.rst); the clock estimate is
-  to be fitted to the route as the signal estimate was.
-- Insertion delay: the stages above the taps drive 300 to 900 um arms at 0.5 to 1.0 ns each at
-  ss_100C_1v60, and the far registers lie 3.7 mm from the clk_core pin, so no domain meets
-  3.5 ns at the slow corner (5.2 to 5.9 ns, the five domains within 0.23 ns of each other's
-  means; runs/clock_tree.rst). At tt every domain is under 3.5 ns.
+- Clock-pin slew: 33 pins over 150 ps at tt (worst 279 ps at the lockup latch
+  `scan_lockup_6_0`). The leaf stage moved the drivers of nine leaves to the centre of their
+  slow pins and took the count from 50 to 33, and the moved drivers still have slow pins,
+  which suggests that the sinks of those leaves are spread too wide for one driver and need to
+  be split by location. The leaf stage also reads only
+  flop clock pins, not latch gates (runs/clock_tree.rst).
+- clk_pix port window: `u_cam3.u_pixel_writer.pixel_q[0]` arrives 0.81 ns before its
+  domain's mean at ss (limit 0.5). It sits alone on a copy of its leaf driver and needs delay
+  in front of it. The own clock-tree check shows the same register as clk_pix's 1.21 ns skew at
+  ss, and clk_core's skew on the extraction is 0.76 ns at ss against 0.6.
+- Electrical: 23 pins up to 1.552 ns of slew at ss on policer read-data and stage nets, and one
+  clock delay cell at 81.97 fF against 81.49, after four ECO rounds.
+- The sign-off rtl check gives a different verdict on the same inputs with another draw
+  (signoff/pending, reason "tool:"). Our own stand-in (`make check-rtl-match`,
+  scripts/rtl_match.sh, Yosys equivalence of the RTL and the synthesized netlist) does not work
+  yet: it fails on the good netlist too, even on plain synchronizer flops, so its reset
+  modelling is wrong, and its planted fault therefore shows nothing. It is listed as a failed
+  step of `make signoff`.
+- Die area: the floorplan sizes the core from the synthesized cell area, so the C7 fix grew the
+  box to 3,289.92 by 2,350.08 um against the freeze box of 3,278.88 by 2,341.92 um.
+- Insertion delay: no domain meets 3.5 ns at the slow corner (5.4 to 6.0 ns on the sign-off
+  extraction), since the stages above the taps drive 300 to 900 um arms at 0.5 to 1.0 ns each
+  and the far registers lie 3.7 mm from the clk_core pin (runs/clock_tree.rst). At tt and ff
+  every domain is under 3.5 ns.
+- The run above did not start from a clean checkout, and no release has been made.
 - Metal fill is left to the chip: the stream's layer map puts fill on the wrong layers.
-- The cell count is more than twice the estimate (storage in flops, depth at the planned 16;
-  see the plan's Size section).
+- The cell count is more than twice the estimate, because storage is in flops and the reorder
+  depth is the planned 16.
 - CI runs its steps in three lanes. The CI run of commit 2800a5f, with the routability-driven
   global placement, took 33 minutes (1,994 s); global placement at eight threads, about 31
   minutes at that setting (24 before commit bd52737), is the limit, and the function checks
@@ -173,7 +189,7 @@ sky130A, and PYTHON_EXE a Python with the klayout module (for `make gds`).
 | formal/ | Murphi models |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | ORFS synthesis settings and our own Tcl stages |
-| scripts/ | own checks (floorplan and scan targets, reset, scan shift, hold buffers, clock tree, IR feed points), the hold report, CI and sign-off steps |
+| scripts/ | own checks (floorplan and scan targets, reset, scan shift, hold buffers, clock tree, IR feed points, RTL match), the hold report, CI and sign-off steps |
 | mk/ | make rules of the own layout checks |
 | .ci/ | CI entry point |
 | signoff/ | sign-off configuration, locked limits, IR feed points, open items |
