@@ -22,10 +22,17 @@ All figures in this section come from one `make signoff` run at 14 threads on co
 `signoff run signoff/ring_switch.toml` in one piece, and the own checks. It was not a clean
 checkout. The run's build folder already held the stages up to the leaf stage, built earlier
 from the same files (each stage is keyed on the content of its inputs), so the run itself
-built the fourth ECO round onwards. The sign-off command gave SIGNOFF FAIL with 25 checks passed. Setup, hold, antennas,
-routing, DRC, LVS, IR drop, crossings and equivalence with the synthesized netlist pass. Four
-items are open: a few electrical and clock-pin slew misses, one clk_pix port register outside
-its window, the rtl check (a fault of the check, see signoff/pending) and the die-area goal.
+built the fourth ECO round onwards.
+
+The sign-off command gave SIGNOFF FAIL with 25 checks passed. Setup, hold, antennas, routing,
+DRC, LVS, IR drop, crossings and equivalence with the synthesized netlist pass. Four items stay
+open in signoff/pending: electrical (a few slew misses and one capacitance miss), clocks
+(clock-pin slew misses and one clk_pix port register outside its window), the rtl check (a
+fault of the check) and the die-area goal. Of the 16 steps of `make signoff`, 12 passed. The
+other four were the sign-off command, the own clock-tree check (skew at ss), the clock-tree
+check's planted-fault case, whose diode case depended on pclk meeting insertion at ss and has
+been corrected since (it passes alone on the same database), and the own RTL match check,
+which does not work yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
