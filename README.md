@@ -145,10 +145,11 @@ Open:
 - Metal fill is left to the chip: the stream's layer map puts fill on the wrong layers.
 - The cell count is more than twice the estimate, because storage is in flops and the reorder
   depth is the planned 16.
-- CI runs its steps in three lanes. The CI run of commit 2800a5f, with the routability-driven
-  global placement, took 33 minutes (1,994 s); global placement at eight threads, about 31
-  minutes at that setting (24 before commit bd52737), is the limit, and the function checks
-  take 6 to 8 minutes beside it. The 20-minute aim is not met.
+- CI runs its steps in three lanes. `.ci/run` on a fresh clone of commit a80e502 took 29
+  minutes (1,767 s), and the CI run of commit 2800a5f 33 minutes (1,994 s). The flow lane is
+  the limit (28 minutes on a80e502, most of it the routability-driven global placement at
+  eight threads); the function checks take 6 to 8 minutes beside it. The 20-minute aim is not
+  met.
 
 ## Building and testing
 
