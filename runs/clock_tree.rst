@@ -494,3 +494,48 @@ extraction.
 The stage routed its 17 touched clock nets with no violation. The fourth ECO round then read
 +0.186 ns setup and +0.017 ns hold on its extraction (both corners in one session, scan
 controls free) and added or resized 5 cells, 4 of them hold buffers.
+
+On the final database of the ``make signoff`` run of commit 74d5cf6 (sign-off extraction at
+tt), 33 pins on seven leaves were still over 150 ps. Their leaves span far more than the
+100 um that the tree was planned with, which no placement of one driver can serve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaf net
+     - pins over 150 ps / pins
+     - extent of the leaf (um)
+     - driver input / output slew (ps)
+   * - clknet_leaf_5_clk_pix
+     - 4 / 4
+     - 124 x 1,113
+     - 172 / 244
+   * - clknet_3_4__leaf_clk_rxb_regs
+     - 12 / 12
+     - 860 x 65
+     - 101 / 242
+   * - clknet_2_3__leaf_clk_core_gate_tap_1_net
+     - 19 / 19
+     - 82 x 359
+     - 227 / 190
+   * - clknet_leaf_7_clk_pix
+     - 4 / 4
+     - 299 x 571
+     - 172 / 188
+   * - clknet_leaf_43_clk_core_tap_6_net
+     - 20 / 20
+     - 374 x 35
+     - 194 / 159
+   * - clknet_2_0__leaf_clk_core_gate_tap_1_net
+     - 10 / 10
+     - 37 x 446
+     - 225 / 152
+   * - clknet_leaf_4_clk_core_tap_7_net
+     - 1 / 16 (the lockup latch ``scan_lockup_6_0``)
+     - 757 x 261
+     - 542 / 159
+
+The clk_pix leaves join entry gates of two cameras up to 1.1 mm apart, and the rxb leaf joins
+the reset synchronizer with the port registers along the notch. The next change is in the
+clock-tree stage: leaves cut by location to the planned 100 um, so that the leaf stage is not
+needed, with the lockup latches' gate pins among the sinks that it checks.

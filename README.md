@@ -148,7 +148,7 @@ Open:
 - CI runs its steps in three lanes. `.ci/run` on a fresh clone of commit a80e502 took 29
   minutes (1,767 s), and the CI run of commit 2800a5f 33 minutes (1,994 s). The flow lane is
   the limit (28 minutes on a80e502, most of it the routability-driven global placement at
-  eight threads); the function checks take 6 to 8 minutes beside it. The 20-minute aim is not
+  eight threads); the function checks take 5 to 8 minutes beside it. The 20-minute aim is not
   met.
 
 ## Building and testing
