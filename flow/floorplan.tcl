@@ -18,14 +18,15 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Utilization counts cells, taps and macros over the L-shaped core. Taps every 14 um in a
-# checkerboard and end caps take about 2% of the rows, which are the core less the macros.
-set utilization 0.46
+# The box is the outline of the RTL freeze, 3,278.88 by 2,341.92 um: the die-area goal of the
+# specification (Floorplan, Outline). It was derived at the freeze from the synthesized cell
+# area at 46% utilization of the L core, counting cells, taps and macros; the later RTL change
+# C7 added 2.5% of cell area, so the utilization that this box gives is reported below.
+set outline_width 3278.88
+set outline_height 2341.92
 set tap_share 0.02
-set aspect 1.4
 set notch_width 0.40
 set notch_height 0.45
-set core_area [expr {($cell_area + $macro_area * (1 - $tap_share)) / ($utilization - $tap_share)}]
 
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $site_name]
@@ -36,15 +37,10 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 set margin_x [expr {22 * $site_width}]
 set margin_y [expr {4 * $row_height}]
 
-# The L core is the box less the notch: (a H - 2 mx)(H - 2 my) - nw a H * nh H = core_area.
-set a [expr {$aspect - $notch_width * $aspect * $notch_height}]
-set b [expr {-2.0 * ($margin_x + $aspect * $margin_y)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
-set height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-
-set rows [expr {round(($height - 2 * $margin_y) / $row_height)}]
+# Whole rows and sites inside the outline.
+set rows [expr {int(($outline_height - 2 * $margin_y) / $row_height + 1e-6)}]
 set die_height [expr {$rows * $row_height + 2 * $margin_y}]
-set sites [expr {round(($aspect * $die_height - 2 * $margin_x) / $site_width)}]
+set sites [expr {int(($outline_width - 2 * $margin_x) / $site_width + 1e-6)}]
 set die_width [expr {$sites * $site_width + 2 * $margin_x}]
 
 # Notch corner on the row and site grid of the core.
@@ -76,8 +72,9 @@ foreach layer_name {li1 met1 met2 met3 met4 met5} {
 
 set core_polygon_area [expr {($core_right - $margin_x) * ($core_top - $margin_y) \
                              - ($core_right - $core_notch_x) * ($core_top - $core_notch_y)}]
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, L core %.0f um2 (target %.0f)" \
-          $cell_area $macro_area $core_polygon_area $core_area]
+set utilization [expr {($cell_area + $macro_area * (1 - $tap_share)) / $core_polygon_area + $tap_share}]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, L core %.0f um2, utilization %.1f%%" \
+          $cell_area $macro_area $core_polygon_area [expr {100 * $utilization}]]
 puts [format "Floorplan: die %.2f x %.2f um, notch corner (%.2f, %.2f)" \
           $die_width $die_height $notch_x $notch_y]
 
