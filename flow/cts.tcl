@@ -511,6 +511,22 @@ proc balance {label targets} {
     puts "$label: $total delay cells in [expr {$round - 1}] rounds"
 }
 
+# LEAF CUTS
+# The builder's clusters were asked for 100 um, but leaves of gated and short-domain nets came
+# out up to 1.1 mm wide. Every leaf of the five domains that is wider or taller than 200 um is
+# cut by location to parts of at most 100 um (flow/leaf_cut.tcl) before the balancing measures
+# them. (Cut at 100 um, 288 leaves took 638 drivers added or moved, most of them leaves of 20
+# registers 100 to 150 um long, on the placed database of commit 74d5cf6's flow.)
+source flow/leaf_cut.tcl
+set cut_drivers 0
+foreach port {clk_core clk_rxa clk_rxb clk_pix pclk} {
+    foreach net [clock_nets_below [[$block findBTerm $port] getNet]] {
+        lassign [cut_leaf $net 200 100] instances nets
+        incr cut_drivers [llength $instances]
+    }
+}
+puts "leaf cuts: $cut_drivers drivers added or moved"
+
 detailed_placement
 estimate_parasitics -placement
 set targets {}
@@ -609,6 +625,64 @@ foreach port {clk_rxa clk_rxb clk_pix pclk} {
     lappend root_targets [list $root_inst $roots [clock_sinks_below $port_net] $core_mean]
 }
 balance [format "short domains towards clk_core's mean of %.3f ns" $core_mean] $root_targets
+
+# PORT REGISTERS OF THE SHORT DOMAINS
+# Sign-off holds each clock's port registers within 0.5 ns of their mean at every corner (3% of
+# the period or 0.5 ns, with macros). On the layout of commit 74d5cf6 one clk_pix port
+# register, u_cam3.u_pixel_writer.pixel_q[0], sat 0.81 ns before the mean of 156 at ss. The
+# leaves that clock a domain's port registers are balanced towards 0.2 ns before the latest of
+# them, by the same rounds as the clk_core leaves.
+proc port_register_clock_pins {patterns} {
+    set block [ord::get_db_block]
+    set pins {}
+    foreach port [get_ports $patterns] {
+        if {[get_property $port direction] eq "input"} {
+            set cells [get_fanout -from $port -flat -endpoints_only -only_cells]
+        } else {
+            set cells [get_fanin -to $port -flat -startpoints_only -only_cells]
+        }
+        foreach cell $cells {
+            set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]]
+            if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+            dict set pins [$inst getName]/CLK [$inst findITerm CLK]
+        }
+    }
+    return $pins
+}
+foreach {port patterns} {clk_rxa {rxa_*} clk_rxb {rxb_*} clk_pix {cam0_* cam1_* cam2_* cam3_*} pclk {apb_*}} {
+    set leaves {}
+    dict for {name iterm} [port_register_clock_pins $patterns] {
+        dict lappend leaves [[$iterm getNet] getName] $name
+    }
+    set latest -1e30
+    dict for {net_name names} $leaves {
+        set mean [mean_arrival $names]
+        if {$mean ne "none"} {
+            set latest [expr {max($latest, $mean)}]
+        }
+    }
+    set targets {}
+    dict for {net_name names} $leaves {
+        set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
+        set driver [[$net getFirstOutput] getInst]
+        set feeds_tree 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {__(clkbuf|clkdlybuf4s|buf_|s?dlclkp)} [[[$iterm getInst] getMaster] getName]]} {
+                set feeds_tree 1
+            }
+        }
+        if {!$feeds_tree && [regexp {__(clkbuf|clkdlybuf4s)} [[$driver getMaster] getName]]} {
+            lappend targets [list $driver [list [$driver getName]/A] $names [expr {$latest - 0.2}]]
+            continue
+        }
+        foreach name $names {
+            set register [$block findInst [string range $name 0 end-4]]
+            lappend targets [list $driver [list $name] [list $name] [expr {$latest - 0.2}] [$register getLocation]]
+        }
+    }
+    balance [format "%s: %d port registers on %d leaves towards %.3f ns" $port \
+        [llength [concat {*}[dict values $leaves]]] [dict size $leaves] [expr {$latest - 0.2}]] $targets
+}
 foreach port {clk_rxa clk_rxb clk_pix pclk} {
     puts [format "%s: mean %.3f ns" $port [mean_arrival [clock_sinks_below [[$block findBTerm $port] getNet]]]]
 }
@@ -630,8 +704,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # ELECTRICAL, SETUP AND HOLD REPAIR
-# Hold at both corners, with margin for the routed wires.
-repair_design
+# Hold at both corners, with margin for the routed wires. Slew and capacitance are repaired
+# to 10% under their limits, since the estimates miss the routed wires (see the ECO stage).
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_hold 0.15
 

@@ -50,8 +50,11 @@ foreach inst [$block getInsts] {
 # REPAIR ON EXTRACTED PARASITICS
 # Nets that repair creates or changes keep no parasitics until they are routed again; they are
 # short, near their loads, and the next extraction times them.
+# Slew and capacitance are repaired to 10% under their limits: on the layout of commit 74d5cf6
+# this round's own extraction showed no slew miss, while sign-off's extraction of the same
+# routing read 23 pins up to 1.552 ns against 1.5 at ss.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_hold 0.05
 

@@ -34,7 +34,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(ST
 # again.
 global_route -start_incremental
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_hold 0.1
 detailed_placement

@@ -13,12 +13,18 @@ set ::scan_controls_free 1
 read_sdc constraints/func.sdc
 read_spef $::env(LEAF_SPEF)
 set limit $::env(LEAF_SLEW_LIMIT)
+# Clock pins: those of registers and latches (a lockup latch's GATE_N among them) and those of
+# the clock gates.
 set clock_pins 0
-foreach pin [get_pins -hierarchical */CLK] {
+set seen {}
+foreach pin [concat [all_registers -clock_pins] [get_pins -hierarchical */CLK]] {
+    set name [get_full_name $pin]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
     incr clock_pins
     set slew [get_property $pin slew_max]
     if {$slew > $limit} {
-        puts "OVER [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin] [format %.4f $slew]"
+        puts "OVER [get_full_name [get_nets -of_objects $pin]] $name [format %.4f $slew]"
     }
 }
 puts "clock pins read: $clock_pins"

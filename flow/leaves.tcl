@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/checks.tcl
 source flow/tree.tcl
 source flow/route.tcl
+source flow/leaf_cut.tcl
 set stage_dir $::env(STAGE_DIR)
 
 # CLOCK-PIN SLEW ON THE ROUTE
@@ -55,7 +56,8 @@ foreach inst [$block getInsts] {
 }
 
 # SPLIT LEAVES
-# The pins over the limit on a leaf move to a copy of the leaf's driver, placed at their
+# A leaf with pins over the limit is cut by location where it spans more than 200 um.
+# Otherwise the pins over the limit move to a copy of the leaf's driver, placed at their
 # centre and driven from the same net as the driver, so that they stay at the leaf's depth.
 # Where every sink of the leaf is over, the driver itself moves to their centre.
 global_route -start_incremental
@@ -74,6 +76,13 @@ dict for {net_name pins} $over {
     }
     if {$driver eq "NULL" || ![string match *clkbuf* [[$driver getMaster] getName]]} {
         puts "leaf $net_name: driver is not a clock buffer, left as it is"
+        continue
+    }
+    # A leaf wider or taller than 200 um is cut to parts of 100 um first (flow/leaf_cut.tcl).
+    lassign [cut_leaf $net 200 100] instances nets
+    if {[llength $instances]} {
+        lappend moved {*}$instances
+        lappend touched {*}$nets
         continue
     }
     set input [[$driver findITerm A] getNet]

@@ -91,9 +91,11 @@ check "outline: L of 1.4 by 1 with the notch at the north-east" {
 }
 
 # UTILIZATION
-# Cells, taps and macros over the L core. The floorplan starts at the setting, and placement
-# may add scan, buffers and repair on top, up to the limit below.
-set start_utilization [setting flow/floorplan.tcl {^set utilization ([0-9.]+)}]
+# Cells, taps and macros over the L core. The floorplan takes the RTL-freeze box, which it sets
+# at 46% of the frozen RTL's cells, and placement may add scan, buffers and repair on top, up to
+# the limit below.
+set outline_width [setting flow/floorplan.tcl {^set outline_width ([0-9.]+)}]
+set outline_height [setting flow/floorplan.tcl {^set outline_height ([0-9.]+)}]
 set core_area [expr {[um [$core dx]] * [um [$core dy]] - [um [expr {[$core xMax] - $core_notch_x}]] * [um [expr {[$core yMax] - $core_notch_y}]]}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -104,9 +106,14 @@ foreach inst [$block getInsts] {
 set utilization [expr {$cell_area / $core_area}]
 puts [format "utilization on the L: %.1f%% (core %.0f um2, cells, taps and macros %.0f um2)" \
           [expr {100 * $utilization}] $core_area $cell_area]
-check "utilization: starts at 46% and stays under 60% through placement" {
+check "utilization: the RTL-freeze box of 3,278.88 by 2,341.92 um, 45% to 60% through placement" {
     set faults {}
-    if {$start_utilization != 0.46} { lappend faults "flow starts at $start_utilization" }
+    if {$outline_width != 3278.88 || $outline_height != 2341.92} {
+        lappend faults "flow sets a box of $outline_width by $outline_height"
+    }
+    if {$die_width > $outline_width + 1e-6 || $die_height > $outline_height + 1e-6} {
+        lappend faults [format "die %.2f by %.2f um" $die_width $die_height]
+    }
     if {$utilization < 0.45 || $utilization > 0.60} { lappend faults [format "%.1f%%" [expr {100 * $utilization}]] }
     set faults
 }
