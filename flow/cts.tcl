@@ -403,8 +403,10 @@ foreach inst [$block getInsts] {
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 # Each cell's step is about its delay at the slow corner with a light load and a slow input.
+# The smallest is a clkbuf_2: a clkbuf_1 at the clk_rxa root drove two roots 400 um apart at
+# 81.97 fF against its 81.49 at ss (sign-off of commit 74d5cf6).
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 1.0 sky130_fd_sc_hd__clkdlybuf4s25_1 0.7 \
-    sky130_fd_sc_hd__clkdlybuf4s15_1 0.5 sky130_fd_sc_hd__clkbuf_1 0.25}
+    sky130_fd_sc_hd__clkdlybuf4s15_1 0.5 sky130_fd_sc_hd__clkbuf_2 0.25}
 
 proc clock_nets_below {net} {
     set found {}
