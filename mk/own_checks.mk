@@ -132,5 +132,10 @@ $(RTL_MATCH_BAD_NETLIST): tests/cases/rtl_match_fault.py $(RTL_NETLIST)
 	python3 tests/cases/rtl_match_fault.py $(RTL_NETLIST) $@ > $(@D)/fault.log
 
 check-rtl-match-bad: $(RTL_MATCH_BAD_NETLIST)
+	scripts/rtl_match.sh $(RTL_NETLIST) $(OWN_BUILD)/rtl_match_fault/good > $(OWN_BUILD)/rtl_match_fault/good.log 2>&1 \
+	  || { tail -20 $(OWN_BUILD)/rtl_match_fault/good.log; echo "the good netlist fails, so the fault shows nothing"; exit 1; }
 	$(call expect_failure,$(OWN_BUILD)/rtl_match_fault/check.log,rtl_match: FAIL,\
 	  scripts/rtl_match.sh $(RTL_MATCH_BAD_NETLIST) $(OWN_BUILD)/rtl_match_fault/check)
+	@register=$$(sed -n 's/^rtl_match_fault: register //p' $(OWN_BUILD)/rtl_match_fault/fault.log); \
+	  grep -F "rtl_match: unproved $$register " $(OWN_BUILD)/rtl_match_fault/check.log \
+	  || { echo "the faulty register $$register is not named"; exit 1; }

@@ -5,6 +5,10 @@ set -euo pipefail
 netlist="${1:-build/flow/synth/ring_switch.v}"
 build="${2:-build/own/rtl_match}"
 depth="${RTL_MATCH_DEPTH:-4}"
+# The proof does not finish yet: on the synthesized netlist of commit 74d5cf6 the sweep and the
+# first sequential pass took about 5 minutes, the second pass did not end within 15 on a loaded
+# machine, and 246 points were left for induction at 2 to 3 s each. The limit stays at 5
+# minutes, so the check fails by time-out until the proof is made cheaper.
 limit="${RTL_MATCH_SECONDS:-300}"
 
 fail() { echo "rtl_match: FAIL, $*"; exit 1; }
@@ -102,6 +106,10 @@ done < "$build/fsm_wires.txt"
 # Both sides are flattened, memories become registers and asynchronous resets are made
 # synchronous, which the SAT models need. Registers and ports pair by name bit by bit. Clock
 # pins are not compared by this proof.
+#
+# equiv_make cuts only the readers that use the matched name as the net's own name, so the
+# netlist drops the names of the cell pins and each side keeps only the names both share.
+# Otherwise a register read under another alias is not cut, and its old value stays free.
 cat > "$build/prove.ys" <<EOF
 $read_rtl
 proc
@@ -110,8 +118,12 @@ memory -nomap
 memory_map
 opt_clean
 async2sync
+opt_expr
+wreduce
+alumacc
+opt_clean
 splitnets -ports w:* $word_select
-rename $top gold
+select -write $build/gold_names.sel w:*
 design -stash gold
 
 read_liberty -ignore_miss_func $cells
@@ -119,12 +131,27 @@ read_liberty -lib -ignore_redef $cells
 $read_macros
 read_verilog $build/netlist.v
 hierarchy -check -top $top
+setattr -set cell_pin 1 sky130_fd_sc_hd__*/w:*
 flatten
+rename -hide $top/a:cell_pin
 opt_clean
 async2sync
 splitnets -ports w:* $word_select
+select -write $build/gate_names.sel w:*
+select -read $build/gold_names.sel
+select -set shared %
+select -clear
+rename -hide $top/w:* @shared %d
+opt_clean
 rename $top gate
-design -copy-from gold -as gold gold
+
+design -copy-from gold -as $top $top
+select -read $build/gate_names.sel
+select -set shared %
+select -clear
+rename -hide $top/w:* @shared %d
+opt_clean
+rename $top gold
 
 tee -o $build/pairs.log equiv_make -blacklist $build/blacklist.txt -encfile $build/fsm_map.txt gold gate equiv
 hierarchy -top equiv
@@ -132,12 +159,34 @@ cd equiv
 delete -input w:scan_en w:test_mode
 connect -set scan_en 1'b0
 connect -set test_mode 1'b0
-cd ..
+opt_clean
 tee -o $build/status_start.log equiv_status
+
+# SWEEP
+# ABC fraiging merges the gold and gate nodes it proves equal, and registers with equal
+# inputs then merge. Plain SAT stalls on the policer's carry-save multiplier without it.
+# The gold additions go through alumacc above, as in synthesis, because the scheduler's
+# population counts only sweep when both sides hold the same adder trees.
+techmap
+opt_clean
+abc -g AND -script +strash;fraig;map
+opt_merge
+opt_clean
+tee -o $build/status_sweep.log equiv_status
+
 equiv_simple -seq 1
-equiv_simple -seq $depth
 tee -o $build/status_simple.log equiv_status
-equiv_induct -seq $depth
+
+# Registers that synthesis merged with a twin are one cycle late on the RTL side, and the
+# recoded state register needs its reachable codes. Induction runs on the unproven regions
+# only, since the whole design makes every step far too slow. The clock gates and SRAMs have
+# no SAT model there, and their outputs stay free.
+equiv_simple -seq 2
+cd equiv
+equiv_mark
+select -set unproved a:equiv_region=0 %n
+equiv_induct -ignore-unknown-cells -seq $depth @unproved
+cd ..
 tee -o $build/status.log equiv_status
 EOF
 
@@ -154,6 +203,9 @@ if [ "$rc" -ne 0 ]; then
 fi
 
 # RESULTS
+for log in pairs status_start status_sweep status_simple status; do
+    test -f "$build/$log.log" || fail "the proof wrote no $log.log"
+done
 python3 - "$netlist" "$build" <<'EOF'
 import re
 import sys
@@ -163,14 +215,16 @@ text = open(netlist).read()
 
 def status(name):
     log = open(f"{build}/{name}").read()
-    found = re.search(r"Of those cells (\d+) are proven and (\d+) are unproven", log)
+    found = re.search(r"Found (\d+) \$equiv cells", log)
     if not found:
-        found_all = re.search(r"Found (\d+) \$equiv cells", log)
-        if not found_all:
-            sys.exit(f"rtl_match: FAIL, no equivalence status in {name}")
-        return int(found_all.group(1)), 0, []
-    unproved = re.findall(r"Unproven \$equiv \S+: (\S+) (\S+)", log)
-    return int(found.group(1)) + int(found.group(2)), int(found.group(1)), unproved
+        sys.exit(f"rtl_match: FAIL, no equivalence status in {name}")
+    counts = re.search(r"Of those cells (\d+) are proven and (\d+) are unproven", log)
+    unproved = re.findall(r"Unproven \$equiv \S+: (\S+(?: \[\d+\])?) (\S+(?: \[\d+\])?)", log)
+    proved = int(counts.group(1)) if counts else int(found.group(1))
+    return int(found.group(1)), proved, unproved
+
+def point(signal):
+    return re.sub(r"_gold( \[\d+\])?$", r"\1", signal.lstrip("\\"))
 
 # Register bits of the netlist, by their output net
 flop = re.compile(r"^  (sky130_fd_sc_hd__(?:e?dfx|dfr|dfs)\w+) (\\\S+ |\S+) +\((.*?)\);$", re.M | re.S)
@@ -187,20 +241,19 @@ paired = {q for q in registers if q in matched or any(q.startswith(f"{name}[") f
 unpaired = sorted(set(registers) - paired)
 
 points, proved_start, _ = status("status_start.log")
+swept, proved_sweep, _ = status("status_sweep.log")
 _, proved_simple, _ = status("status_simple.log")
-_, proved, unproved = status("status.log")
-unproved_nets = {gold.lstrip("\\")[:-5] for gold, gate in unproved if gold.endswith("_gold")}
-registers_unproved = sorted(q for q in paired if q in unproved_nets)
+final, proved, unproved = status("status.log")
 
 print(f"rtl_match: netlist registers {len(registers)}, paired with the RTL by name {len(paired)}, unpaired {len(unpaired)}")
 for q in unpaired[:10]:
     print(f"rtl_match: unpaired register {registers[q]} (output {q})")
-print(f"rtl_match: equivalence points {points}, proved structurally {proved_start}, "
-      f"by equiv_simple {proved_simple - proved_start}, by equiv_induct {proved - proved_simple}, unproved {points - proved}")
+print(f"rtl_match: equivalence points {points}, {final} after merging; proved structurally {proved_start}, "
+      f"by the sweep {proved_sweep - proved_start - (points - swept)}, by equiv_simple {proved_simple - proved_sweep}, "
+      f"by equiv_simple -seq 2 and equiv_induct {proved - proved_simple}, unproved {final - proved}")
 for gold, gate in unproved[:20]:
-    print(f"rtl_match: unproved {gold[:-5] if gold.endswith('_gold') else gold}")
-verdict = "PASS" if points > 0 and proved == points else "FAIL"
-print(f"rtl_match: {verdict} registers paired {len(paired)}, proved {len(paired) - len(registers_unproved)}, "
-      f"unproved {len(registers_unproved)}; points proved {proved} of {points}")
+    print(f"rtl_match: unproved {point(gold)} (netlist {gate.lstrip(chr(92))})")
+verdict = "PASS" if final > 0 and proved == final else "FAIL"
+print(f"rtl_match: {verdict} points proved {proved} of {final}")
 sys.exit(0 if verdict == "PASS" else 1)
 EOF
