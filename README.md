@@ -173,7 +173,8 @@ The function checks alone, without the layout:
     make reset-xcheck  # four-state reset check and its planted fault
 
 `make signoff` builds the layout and its views from a clean checkout, runs the sign-off
-command in full and then our own checks (scripts/signoff_steps.sh); it takes hours. Other
+command in full with our own checks beside it, and then the own checks that read the sign-off
+extraction (scripts/signoff_steps.sh); it takes hours. Other
 targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds`,
 `make views`, `make hold-report`, `make model` (needs rumur). The flow stages and
 `make signoff` run 8 threads unless THREADS is set (`make place THREADS=4`); each stage is
