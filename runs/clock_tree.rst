@@ -539,3 +539,55 @@ The clk_pix leaves join entry gates of two cameras up to 1.1 mm apart, and the r
 the reset synchronizer with the port registers along the notch. The next change is in the
 clock-tree stage: leaves cut by location to the planned 100 um, so that the leaf stage is not
 needed, with the lockup latches' gate pins among the sinks that it checks.
+
+Leaf cuts in the clock-tree stage
+---------------------------------
+
+The clock-tree stage now cuts every leaf that is wider or taller than 200 um into parts of at
+most 100 um, by halving the sinks at the median across the longer side of their box
+(flow/leaf_cut.tcl). The part nearest the driver keeps it, and each other part gets a copy of
+the driver on the same input net, so every sink keeps its depth. Clock gates count as sinks
+here. The cut runs before the balancing, and the leaf stage after routing uses the same cut
+before it falls back to moving drivers. A cut at 100 um tried first on the placed database of
+the previous layout took 288 leaves and 638 added or moved drivers, nearly all of them ordinary
+leaves of 20 registers 100 to 150 um long, so only leaves over 200 um are cut.
+
+A second balancing pass puts the leaves of each short domain's port registers (68 for clk_rxa
+and clk_rxb, 156 for clk_pix, 80 for pclk, the registers that the sign-off ``clocks`` check
+counts) within 0.2 ns of the latest of them. The smallest balancing step is now a
+``clkbuf_2``. The ``clkbuf_1`` it replaces was the clock delay cell over its capacitance
+limit at sign-off, since it drove two roots 400 um apart.
+
+On the RTL-freeze floorplan (flow of commit 10d5632, build of this section's run), the stage
+cut 14 leaves with 51 drivers added or moved, among them the four clk_pix entry-gate leaves,
+the clk_rxb leaf along the notch and the leaf of ``scan_lockup_6_0``. The port-register pass
+needed no delay cell in any domain. The leaf balancing took 1,284 delay cells in 4 rounds, up
+from 239 with ``clkbuf_1``, because a ``clkbuf_2`` with a light load delays less than the
+0.25 ns step that the rounds assume. The own check on the stage's database (placement
+parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - insertion ss / tt / ff (ns)
+     - skew ss / tt / ff (ns)
+   * - clk_core
+     - 6.116 / 3.557 / 2.435
+     - 0.589 / 0.416 / 0.291
+   * - clk_rxa
+     - 6.082 / 3.438 / 2.312
+     - 0.117 / 0.089 / 0.074
+   * - clk_rxb
+     - 5.895 / 3.358 / 2.260
+     - 0.140 / 0.121 / 0.095
+   * - clk_pix
+     - 6.009 / 3.424 / 2.316
+     - 0.552 / 0.296 / 0.202
+   * - pclk
+     - 5.476 / 3.188 / 2.148
+     - 0.114 / 0.077 / 0.059
+
+Skew is within 0.6 ns in every domain at every corner at this stage, where clk_pix had 1.2 ns
+at ss on the previous routed layout. Insertion still misses 3.5 ns at ss in every domain, and
+clk_core at tt by 0.06 ns.
