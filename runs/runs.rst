@@ -219,3 +219,14 @@ otherwise, and the scan controls free.
      - 0; sign-off drc and lvs pass
      - 1,211,705 standard-cell; 1,211,700 (sign-off)
      - signoff.rst, hold.rst, clock_tree.rst
+   * - RTL-freeze box, leaves cut at the tree stage, sign-off run
+     - commit 621bf37 RTL, flow of commit 10d5632
+     - sign-off (``make signoff`` on commit c13abc8)
+     - +0.006 at placement, +0.096 after the tree; -0.109 on the global route; -0.357
+       extracted before ECO
+     - -0.109 on the global route
+     - +0.128 after the tree; 2,046 hold buffers (1.66%)
+     - 148
+     - 0 after 6 iterations, and after every later route stage
+     - 1,230,530 standard-cell (hold-buffer check)
+     - signoff.rst, hold.rst, clock_tree.rst
