@@ -329,12 +329,12 @@ showed no fault.
        so the 3.0 ns target (and the 3.5 ns limit) are out of reach from the
        notch-corner pin at the slow corner.
      - Own clock-tree check at the clock-tree stage (runs/clock_tree.rst,
-       flow of 52f2443: skew 0.56 ns at ss in clk_core, every domain
-       within 0.6 ns at every corner, insertion 5.2 to 5.9 ns at ss), and on
-       the final database of the sign-off run of commit 74d5cf6 with its
-       extraction: skew at ss 0.76 ns in clk_core and 1.21 ns in clk_pix
-       (one early port register), the other domains within 0.32 ns;
-       insertion 5.4 to 6.0 ns at ss. Open.
+       flow of 10d5632: every domain within 0.6 ns of skew at every corner,
+       0.59 ns in clk_core at ss; insertion 5.5 to 6.1 ns at ss), and on the
+       final database of the sign-off run of commit c13abc8 with its
+       extraction: skew at ss 0.82 ns in clk_core and 0.68 ns in clk_pix,
+       the other domains within 0.16 ns; every domain within 0.5 ns at tt
+       and ff; insertion 5.5 to 6.0 ns at ss. Open.
    * - DR22
      - Fitting placement RC to the whole gap between placement and
        global-route timing, or trusting ideal clocks at placement, leaves
@@ -353,9 +353,9 @@ showed no fault.
      - minor
      - Leaves of at most 20 sinks within 100 um, driven by ``clkbuf_8`` or
        ``clkbuf_16``.
-     - Sign-off clocks on the routed database of commit 74d5cf6: 33 of
-       22,374 pins over 150 ps at tt, worst 279 ps, on leaves whose sinks
-       are spread wide. Open.
+     - Sign-off clocks on the routed database of commit c13abc8: no pin
+       over 150 ps at tt, worst 121 ps, after the tree stage cut the leaves
+       wider than 200 um into parts of 100 um (runs/clock_tree.rst). Closed.
    * - DR24
      - One tap per SRAM group reaches far macros through 1.4 mm of wire,
        while their read-data registers sit under another tap, and at ff a
@@ -369,17 +369,19 @@ showed no fault.
        estimates.
      - Sign-off slack (hold at ff) and the hold report, SRAM-launched paths
        listed apart (runs/hold.rst). On the final database of commit
-       74d5cf6: hold +0.053 ns at ff, SRAM-launched paths +6.254 ns at ff
+       c13abc8: hold +0.059 ns at ff, SRAM-launched paths +6.299 ns at ff
        (estimates).
    * - DR25
      - The size was corrected to 0.855 mm2 of cells but the floorplan still
        derived a 5.1 mm2 core from 0.46 mm2.
      - serious
-     - The floorplan sizes the L core from the synthesized cell area at the
-       freeze utilization, which gave the freeze box of 3,278.88 by
-       2,341.92 um on the frozen RTL; placed and synthesized counts are
-       reported side by side.
-     - Floorplan check in CI (7 of 7). The sign-off goal on
-       ``die_area_um2`` is missed on the run of commit 74d5cf6, 7.7316 mm2
-       against 7.6789 mm2, since the C7 fix grew the cell area and so the
-       box. Open.
+     - The floorplan sized the L core from the synthesized cell area at
+       the freeze utilization, which gave the freeze box of 3,278.88 by
+       2,341.92 um on the frozen RTL. Since the C7 fix grew the cell area,
+       the floorplan takes that box itself (46.3% at the floorplan, 50.2%
+       at placement); placed and synthesized counts are reported side by
+       side.
+     - Floorplan check in CI (7 of 7, the box among them). The sign-off
+       goal on ``die_area_um2`` is met on the run of commit c13abc8,
+       7.6789 mm2 against 7.6789 mm2 (7.7316 on the run of commit 74d5cf6).
+       Closed.

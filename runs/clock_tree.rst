@@ -591,3 +591,36 @@ parasitics):
 Skew is within 0.6 ns in every domain at every corner at this stage, where clk_pix had 1.2 ns
 at ss on the previous routed layout. Insertion still misses 3.5 ns at ss in every domain, and
 clk_core at tt by 0.06 ns.
+
+After routing, the leaf stage of the same build listed 13 clock pins over 135 ps at tt, all on
+one leaf of the clk_core gate tap (``clknet_1_0__leaf_clk_core_gate_tap_0_net``, worst 166 ps,
+narrower than 200 um), and moved its driver to their centre. On the final database, the
+sign-off run of commit c13abc8 (runs/signoff.rst) read the worst clock-pin slew at tt as
+121 ps, with no pin over 150 ps, and every port-register window within its limit (clk_pix
+0.39 ns at ss). The own check on that run's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - insertion ss / tt / ff (ns)
+     - skew ss / tt / ff (ns)
+   * - clk_core
+     - 6.020 / 3.385 / 2.182
+     - 0.819 / 0.473 / 0.282
+   * - clk_rxa
+     - 5.563 / 3.098 / 2.037
+     - 0.153 / 0.078 / 0.056
+   * - clk_rxb
+     - 5.705 / 3.195 / 2.091
+     - 0.151 / 0.121 / 0.086
+   * - clk_pix
+     - 5.965 / 3.333 / 2.183
+     - 0.677 / 0.353 / 0.222
+   * - pclk
+     - 5.453 / 3.139 / 2.091
+     - 0.117 / 0.075 / 0.055
+
+The routed skew at ss rose over the stage's figures by 0.23 ns in clk_core and 0.13 ns in
+clk_pix, and both miss 0.6 ns there; at tt and ff every domain passes. Insertion at ss is
+unchanged in kind, 5.5 to 6.0 ns against 3.5.

@@ -161,3 +161,75 @@ The clock-tree stage added 1,916 of the 1,927 buffers, the shift stage 3 and the
 rounds 8 (1, 2, 1 and 4). Against the 8% budget the hold buffers take 1.59% of standard-cell
 area. All but two bind at ff: one binds at tt in shift mode and one has no hold path left
 through it.
+
+Sign-off run of commit c13abc8
+------------------------------
+
+Database: the final database of the ``make signoff`` run on commit c13abc8 (runs/signoff.rst,
+RTL-freeze box, leaves cut at the tree stage), with the parasitics that its sign-off run
+extracted. Made by ``make hold-report HOLD_SPEF_DIR=build/signoff/full/parasitics`` as a step
+of that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - worst hold slack (ns)
+     - violating endpoints
+     - worst endpoint (startpoint)
+   * - func
+     - ss_100C_1v60
+     - +0.374
+     - 0
+     - ``u_apb_regs.apb_rdata[27]$_DFFE_PN0P_/RESET_B`` (``u_reset_apb.stage2_q``, removal)
+   * - func
+     - tt_025C_1v80
+     - +0.144
+     - 0
+     - ``u_crossbar.u_lane_b.u_insertion.storage[1][34]$_DFFE_PP_/SCD``
+   * - func
+     - ff_n40C_1v95
+     - +0.059
+     - 0
+     - ``u_reorder.u_pipeline.late_b_q[80]$_DFFE_PP_/SCD``
+       (``u_cam3.u_packet_builder.gen_buffer[0].gen_word[3].stored[34]``)
+   * - shift
+     - ss_100C_1v60
+     - +0.405
+     - 0
+     - ``u_egress1.g_entry[1].entry_q[13]$_DFF_P_/SCD``
+   * - shift
+     - tt_025C_1v80
+     - +0.038
+     - 0
+     - ``u_reset_apb.stage2_q$_DFF_PN0_/RESET_B`` (``rst_apb_n``, removal)
+   * - shift
+     - ff_n40C_1v95
+     - +0.019
+     - 0
+     - same
+
+The sign-off command's slack check on the same database gives the same hold figures in func
+(+0.375, +0.144 and +0.059 ns) and in shift (+0.405, +0.144, +0.059 ns), and reads the
+shift-mode removal on ``rst_apb_n`` as +0.074 ns at tt and +0.024 ns at ff, where this report
+reads +0.038 and +0.019 ns. The report's own sessions were not compared with the command's in
+detail, so the smaller figures stand as the margin of that path.
+
+SRAM-launched paths (read data into the 256 read-data registers) are estimates, since the
+SRAMs have a typical view only and the constraints derate their early delays to 0.65 at every
+corner. Their worst hold slack is +5.998, +6.154 and +6.299 ns at ss, tt and ff in func, with
+no violating endpoint. In shift mode no SRAM path is checked.
+
+From the report::
+
+    Hold buffers: 2046, 20480 um2 of 1230530 um2 standard-cell area (1.66%, budget 8%).
+    stage    repair      binding              buffers  area_um2  share_%
+    cts      func        func/ff_n40C_1v95       2042     20440     1.66
+    eco      func        func/ff_n40C_1v95          1        10     0.00
+    shift    shift       shift/ff_n40C_1v95         3        30     0.00
+    all      -           all                     2046     20480     1.66
+
+The clock-tree stage added 2,042 of the 2,046 buffers, the shift stage 3 and the first ECO
+round 1. All of them bind at ff. Against the 8% budget the hold buffers take 1.66% of
+standard-cell area.

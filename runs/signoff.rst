@@ -267,3 +267,83 @@ The own checks of the same run:
 
 ``signoff run --only rtl --seed 2`` on this run's final netlist passed 6 of 6, as it did on the
 run before, where the default draw fails.
+
+RTL-freeze box, leaves cut at the tree stage
+--------------------------------------------
+
+``make signoff THREADS=14`` on commit c13abc8, in a fresh checkout whose build folder started
+empty except for the synthesized netlist and the SRAM views (copied with matching keys). The
+layout came from the flow of commit 10d5632: the floorplan on the RTL-freeze box, the leaf cuts
+and port-register balancing in the clock-tree stage, and repair to 10% under the slew and
+capacitance limits. Every stage from the floorplan on was built for this run (about four hours
+at 8 and 12 threads), and the layout step of ``make signoff`` found them all current. The
+sign-off command ran in one piece in 43 minutes at 12 threads, with the own checks beside it.
+SIGNOFF FAIL, 24 checks passed; the figures went to runs/signoff.csv (``--record``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure
+   * - design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings
+     - pass
+     - 12 of 12 runs, throughput 996 per mille, latency 10 cycles; 98.3% lines, 95.7%
+       branches; mutants 27 of 30 and 18 of 20; 85,114 synthesized cells
+   * - placement, macros, grid, routing, antenna, power, ir, drc, lvs, parasitics, corners
+     - pass
+     - 110,263 placed cells; 6.64 m of wire; 171.5 mW (39.3 mW clock); IR drop 0.57% (VDD)
+       and 0.63% (VSS); no antenna net; drc ended last, 43 minutes into the run
+   * - sdc, constrained, exceptions, slack
+     - pass
+     - setup +0.304 ns at ss; hold +0.375 / +0.144 / +0.059 ns (func) and +0.405 / +0.144 /
+       +0.059 ns (shift) at ss / tt / ff; removal +0.024 ns (shift, ff, ``rst_apb_n``)
+   * - electrical
+     - items pass; the check fails on its pending row
+     - no slew, capacitance or fanout miss at any corner; worst capacitance
+       ``load_slew39915/X`` 81.39 fF against 81.49 at ss
+   * - clocks
+     - items pass; the check fails on its pending row
+     - clock-pin slew 121 ps at tt (limit 150), no pin over; func port windows at ss 0.30 ns
+       (clk_core), 0.39 ns (clk_pix), 0.11 ns or less in the others; shift window 0.35 ns
+       against 1.2
+   * - goals
+     - items pass; the check fails on its pending row
+     - die area 7.6789 mm2 (3,278.88 by 2,341.92 um) against 7.6789; throughput and latency met
+   * - rtl
+     - open (pending, "tool:")
+     - the same 10,852 registers with the default draw as on the two layouts before
+   * - lock, frozen, rebuilt, levels, faults, record
+     - not applicable
+     - no lock folder beside the project; nothing listed; figures recorded, not compared
+
+The three failing checks failed only because signoff/pending still listed them: the command
+fails a pending row under which nothing fails ("remove the row"). The rows were removed after
+the run. Against the run of commit 74d5cf6, setup rose from +0.181 to +0.304 ns, the clock-pin
+slew misses fell from 33 to none (worst 279 to 121 ps), the clk_pix port window from 0.81 to
+0.39 ns, the slew misses at ss from 23 to none, and the die area met the freeze box.
+
+The own checks of the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan and scan targets, and the planted faults
+     - pass, 7 of 7 (utilization 50.2% of the L core at placement)
+   * - four-state reset and its planted fault
+     - pass
+   * - scan shift through all chains, and the planted fault
+     - pass, 8 chains of 2,796 to 2,797 flops
+   * - hold-buffer area, and the planted fault
+     - pass, 1.66% (2,046 buffers)
+   * - clock tree on the sign-off extraction
+     - fail at ss: insertion 5.45 to 6.02 ns in every domain (limit 3.5), skew 0.82 ns in
+       clk_core and 0.68 ns in clk_pix (limit 0.6); every domain passes at tt and ff
+   * - clock-tree planted faults
+     - pass
+   * - hold report and IR feed points, with their planted fault
+     - pass (runs/hold.rst)
+   * - RTL match (Yosys equivalence of the RTL and the synthesized netlist), and its fault
+     - fail: the proof timed out after 300 s, and the fault case stops on the good netlist

@@ -17,22 +17,21 @@ green, met4 gold; the notch is hatched).
 
 The design is **not signed off**, and release 1.0 has not been made (see "Release" below).
 
-All figures in this section come from one `make signoff` run at 14 threads on commit 74d5cf6
+All figures in this section come from one `make signoff` run at 14 threads on commit c13abc8
 (RTL of commit 621bf37, unchanged since), recorded in runs/signoff.rst: the layout, the views,
-`signoff run signoff/ring_switch.toml` in one piece, and the own checks. It was not a clean
-checkout. The run's build folder already held the stages up to the leaf stage, built earlier
-from the same files (each stage is keyed on the content of its inputs), so the run itself
-built the fourth ECO round onwards.
+`signoff run signoff/ring_switch.toml` in one piece, and the own checks. The layout was built
+from an empty build folder in a fresh checkout, except for the synthesized netlist and the SRAM
+views, which were copied from the previous build with matching keys (each stage is keyed on
+the content of its inputs). The flow files that build the layout have not changed since commit
+10d5632.
 
-The sign-off command gave SIGNOFF FAIL with 25 checks passed. Setup, hold, antennas, routing,
-DRC, LVS, IR drop, crossings and equivalence with the synthesized netlist pass. Four items stay
-open in signoff/pending: electrical (a few slew misses and one capacitance miss), clocks
-(clock-pin slew misses and one clk_pix port register outside its window), the rtl check (a
-fault of the check) and the die-area goal. Of the 16 steps of `make signoff`, 12 passed. The
-other four were the sign-off command, the own clock-tree check (skew at ss), the clock-tree
-check's planted-fault case, whose diode case depended on pclk meeting insertion at ss and has
-been corrected since (it passes alone on the same database), and the own RTL match check,
-which does not work yet.
+The sign-off command passed every check's items except rtl, a fault of the check that stands
+in signoff/pending with a reason that starts with "tool:". Its verdict was SIGNOFF FAIL with 24
+checks passed, because signoff/pending still listed clocks, electrical and the die-area goal,
+which now pass, and the command fails a pending row that covers nothing. Those rows were removed
+after the run. Of the 16 steps of `make signoff`, 12 passed; the other four were the sign-off
+command, the own clock-tree check (insertion delay at ss in every domain and skew at ss in
+clk_core and clk_pix) and the own RTL match check with its planted-fault case, which time out.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,25 +40,26 @@ which does not work yet.
 | bench runs passing | 12 of 12 | 12 of 12 (19 of 19 items) | same |
 | coverage | 90% of lines and branches | 98.3% of lines, 95.7% of branches | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | sign-off `mutants` |
-| standard cells | about 37,000 (ceiling 74,000) | 85,114 synthesized | sign-off `size` |
-| setup, func, ss_100C_1v60 | met | +0.181 ns | sign-off `slack` |
-| hold, func | met at every corner | +0.250 / +0.120 / +0.053 ns at ss / tt / ff | sign-off `slack` |
-| hold, shift | met at every corner | +0.246 / +0.120 / +0.053 ns at ss / tt / ff | sign-off `slack` |
-| hold buffers | under 8% of cell area | 1.59% (1,927 buffers, 19,288 um2) | `make check-hold-buffers` |
-| clock-pin slew at tt | 150 ps | 279 ps on 33 of 22,374 pins (miss) | sign-off `clocks` |
-| port-register window, func | 0.5 ns (pclk 0.6) | 0.35 ns clk_core; 0.81 ns clk_pix on one register (miss) | sign-off `clocks` |
+| standard cells | about 37,000 (ceiling 74,000) | 85,114 synthesized, 110,263 placed | sign-off `size` |
+| setup, func, ss_100C_1v60 | met | +0.304 ns | sign-off `slack` |
+| hold, func | met at every corner | +0.375 / +0.144 / +0.059 ns at ss / tt / ff | sign-off `slack` |
+| hold, shift | met at every corner | +0.405 / +0.144 / +0.059 ns at ss / tt / ff | sign-off `slack` |
+| recovery and removal | met | removal +0.024 ns (shift, ff, `rst_apb_n`) | sign-off `slack` |
+| hold buffers | under 8% of cell area | 1.66% (2,046 buffers, 20,480 um2) | `make check-hold-buffers` |
+| clock-pin slew at tt | 150 ps | 121 ps, no pin over | sign-off `clocks` |
+| port-register window, func | 0.5 ns (pclk 0.6) | 0.30 ns clk_core, 0.39 ns clk_pix, at most 0.11 ns in the others (ss) | sign-off `clocks` |
 | port-register window, shift | 1.2 ns | 0.35 ns | sign-off `clocks` |
-| clock skew | 0.6 ns | clk_core 0.76 / 0.45 / 0.29 ns, clk_pix 1.21 / 0.66 / 0.44 ns at ss / tt / ff (miss); others at most 0.32 ns | `make check-clock-tree` on the sign-off extraction |
-| clock insertion | 3.5 ns | 5.4 to 6.0 ns at ss (miss), 3.0 to 3.4 ns at tt, 1.9 to 2.2 ns at ff | same |
-| electrical | no slew, capacitance or fanout miss | 23 pins up to 1.552 ns slew at ss against 1.5, one clock delay cell at 81.97 fF against 81.49 (miss) | sign-off `electrical` |
-| global-route overflow | none before detailed routing | 175 | global-route stage |
+| clock skew | 0.6 ns | clk_core 0.82 / 0.47 / 0.28 ns, clk_pix 0.68 / 0.35 / 0.22 ns at ss / tt / ff (miss at ss); others at most 0.15 ns | `make check-clock-tree` on the sign-off extraction |
+| clock insertion | 3.5 ns | 5.5 to 6.0 ns at ss (miss), 3.1 to 3.4 ns at tt, 2.0 to 2.2 ns at ff | same |
+| electrical | no slew, capacitance or fanout miss | none; worst capacitance 81.39 fF against 81.49 at ss | sign-off `electrical` |
+| global-route overflow | none before detailed routing | 148 | global-route stage |
 | detailed-route violations | none | 0 after every route stage | route stages, sign-off `routing` |
 | antennas | none | 0 | sign-off `antenna` |
-| static IR drop | 3% per rail | 0.56% VDD, 0.65% VSS | sign-off `ir` |
+| static IR drop | 3% per rail | 0.57% VDD, 0.63% VSS | sign-off `ir` |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
 | scan chains | 8, shift through each | 8 of 2,796 to 2,797 flops, pass | `make check-scan-shift` |
-| power | | 168.4 mW at tt on the bench workload | sign-off `power` |
-| die area | freeze box, 7.679 mm2 | 7.732 mm2 (miss) | sign-off `goals` |
+| power | | 171.5 mW at tt on the bench workload | sign-off `power` |
+| die area | freeze box, 7.679 mm2 | 7.679 mm2 (3,278.88 by 2,341.92 um) | sign-off `goals` |
 
 ## Release
 
@@ -112,41 +112,34 @@ Closed:
   is the exception, see "Open"). The hold report
   (`make hold-report`) gives hold per mode and corner and the hold buffers by stage.
 
-Also closed, on the run above: setup and hold in both modes at all three corners, antennas,
-routing with no violation, DRC, LVS, static IR drop, crossings, and the port-register windows
-in shift mode (0.35 ns, against 3.07 ns on the first layout).
+Also closed, on the run above: setup and hold in both modes at all three corners, electrical
+limits at every corner, clock-pin slew and the port-register windows in both modes, antennas,
+routing with no violation, DRC, LVS, static IR drop, crossings, and the die area on the
+RTL-freeze box. The clock-tree stage now cuts leaves wider than 200 um by location and puts the
+short domains' port-register leaves into their window (runs/clock_tree.rst), and repair works
+to 10% under the slew and capacitance limits after the tree and in the ECO rounds.
 
 Open:
-- Clock-pin slew: 33 pins over 150 ps at tt (worst 279 ps at the lockup latch
-  `scan_lockup_6_0`). The leaf stage moved the drivers of nine leaves to the centre of their
-  slow pins and took the count from 50 to 33, and the moved drivers still have slow pins,
-  which suggests that the sinks of those leaves are spread too wide for one driver and need to
-  be split by location. The leaf stage also reads only
-  flop clock pins, not latch gates (runs/clock_tree.rst).
-- clk_pix port window: `u_cam3.u_pixel_writer.pixel_q[0]` arrives 0.81 ns before its
-  domain's mean at ss (limit 0.5). It sits alone on a copy of its leaf driver and needs delay
-  in front of it. The own clock-tree check shows the same register as clk_pix's 1.21 ns skew at
-  ss, and clk_core's skew on the extraction is 0.76 ns at ss against 0.6.
-- Electrical: 23 pins up to 1.552 ns of slew at ss on policer read-data and stage nets, and one
-  clock delay cell at 81.97 fF against 81.49, after four ECO rounds.
 - The sign-off rtl check gives a different verdict on the same inputs with another draw
-  (signoff/pending, reason "tool:"). Our own stand-in (`make check-rtl-match`,
-  scripts/rtl_match.sh, Yosys equivalence of the RTL and the synthesized netlist) does not work
-  yet: it fails on the good netlist too, even on plain synchronizer flops, so its reset
-  modelling is wrong, and its planted fault therefore shows nothing. It is listed as a failed
-  step of `make signoff`.
-- Die area: the floorplan sizes the core from the synthesized cell area, so the C7 fix grew the
-  box to 3,289.92 by 2,350.08 um against the freeze box of 3,278.88 by 2,341.92 um.
-- Insertion delay: no domain meets 3.5 ns at the slow corner (5.4 to 6.0 ns on the sign-off
+  (signoff/pending, reason "tool:"); signoff 1.6d repeats the 10,852 registers of the default
+  draw on this run's netlist. Our own stand-in (`make check-rtl-match`,
+  scripts/rtl_match.sh, Yosys equivalence of the RTL and the synthesized netlist) now cuts
+  registers by the names both sides share and sweeps arithmetic with ABC, but its proof does
+  not finish: it times out after 5 minutes, with 246 points left for induction in a longer
+  trial. Its planted fault requires the good netlist to pass first, so both steps fail.
+- Insertion delay: no domain meets 3.5 ns at the slow corner (5.5 to 6.0 ns on the sign-off
   extraction), since the stages above the taps drive 300 to 900 um arms at 0.5 to 1.0 ns each
   and the far registers lie 3.7 mm from the clk_core pin (runs/clock_tree.rst). At tt and ff
   every domain is under 3.5 ns.
-- The run above did not start from a clean checkout, and no release has been made.
+- Skew at ss on the extraction: clk_core 0.82 ns and clk_pix 0.68 ns against 0.6 (0.59 and
+  0.55 ns at the clock-tree stage on placement parasitics). At tt and ff every domain is within
+  0.5 ns.
+- No release has been made, and no `make signoff` has yet run with the shortened pending list.
 - Metal fill is left to the chip: the stream's layer map puts fill on the wrong layers.
 - The cell count is more than twice the estimate, because storage is in flops and the reorder
   depth is the planned 16.
 - CI runs its steps in three lanes. `.ci/run` on a fresh clone of commit a80e502 took 29
-  minutes (1,767 s), and the CI run of commit 2800a5f 33 minutes (1,994 s). The flow lane is
+  minutes (1,767 s), and the CI run of commit f54568d 33 minutes (1,973 s). The flow lane is
   the limit (28 minutes on a80e502, most of it the routability-driven global placement at
   eight threads); the function checks take 5 to 8 minutes beside it. The 20-minute aim is not
   met.
