@@ -319,7 +319,10 @@ SIGNOFF FAIL, 24 checks passed; the figures went to runs/signoff.csv (``--record
 
 The three failing checks failed only because signoff/pending still listed them: the command
 fails a pending row under which nothing fails ("remove the row"). The rows were removed after
-the run. Against the run of commit 74d5cf6, setup rose from +0.181 to +0.304 ns, the clock-pin
+the run (commit c7224c2), and ``signoff run signoff/ring_switch.toml -j 13 --out
+build/signoff/full2`` on that commit, same layout and build, gave SIGNOFF OPEN in 45 minutes:
+28 checks passed, record among them (the figures within 2% of runs/signoff.csv), and rtl open
+on its "tool:" row with the same 10,852 registers. Against the run of commit 74d5cf6, setup rose from +0.181 to +0.304 ns, the clock-pin
 slew misses fell from 33 to none (worst 279 to 121 ps), the clk_pix port window from 0.81 to
 0.39 ns, the slew misses at ss from 23 to none, and the die area met the freeze box.
 

@@ -29,7 +29,9 @@ The sign-off command passed every check's items except rtl, a fault of the check
 in signoff/pending with a reason that starts with "tool:". Its verdict was SIGNOFF FAIL with 24
 checks passed, because signoff/pending still listed clocks, electrical and the die-area goal,
 which now pass, and the command fails a pending row that covers nothing. Those rows were removed
-after the run. Of the 16 steps of `make signoff`, 12 passed; the other four were the sign-off
+after the run, and `signoff run signoff/ring_switch.toml` alone on commit c7224c2, on the same
+layout and build, then gave SIGNOFF OPEN with 28 checks passed (the record check among them)
+and only rtl open. Of the 16 steps of `make signoff`, 12 passed; the other four were the sign-off
 command, the own clock-tree check (insertion delay at ss in every domain and skew at ss in
 clk_core and clk_pix) and the own RTL match check with its planted-fault case, which time out.
 
@@ -65,8 +67,9 @@ clk_core and clk_pix) and the own RTL match check with its planted-fault case, w
 
 Release 1.0 is to rest on one `make signoff` run from a clean checkout of the release commit,
 with `signoff run signoff/ring_switch.toml --release` on it if that run gives SIGNOFF PASS.
-The run above gave SIGNOFF FAIL, so `--release` was not run, there is no release 1.0 and the
-design is not signed off. Every item in signoff/pending and under "Open" below stands against
+The run above gave SIGNOFF FAIL (three stale pending rows), and the sign-off command alone on
+the same layout with those rows removed gave SIGNOFF OPEN (rtl), so `--release` was not run,
+there is no release 1.0 and the design is not signed off. Every item in signoff/pending and under "Open" below stands against
 it.
 
 ## RTL freeze
@@ -134,7 +137,8 @@ Open:
 - Skew at ss on the extraction: clk_core 0.82 ns and clk_pix 0.68 ns against 0.6 (0.59 and
   0.55 ns at the clock-tree stage on placement parasitics). At tt and ff every domain is within
   0.5 ns.
-- No release has been made, and no `make signoff` has yet run with the shortened pending list.
+- No release has been made. With the shortened pending list the sign-off command gives SIGNOFF
+  OPEN on this layout (rtl), so `--release` cannot pass until the rtl check is settled.
 - Metal fill is left to the chip: the stream's layer map puts fill on the wrong layers.
 - The cell count is more than twice the estimate, because storage is in flops and the reorder
   depth is the planned 16.
