@@ -1,0 +1,253 @@
+source flow/settings.tcl
+source flow/checks.tcl
+source flow/tree.tcl
+source flow/route.tcl
+source flow/leaf_cut.tcl
+set stage_dir $::env(STAGE_DIR)
+
+# SKEW ON THE ROUTE
+# The tree stage balanced the leaves on placement estimates to 0.59 ns of clk_core skew at
+# ss_100C_1v60, but on the sign-off extraction of commit c13abc8's layout clk_core read 0.82 ns
+# and clk_pix 0.68 ns. The latest clk_core leaves hang 350 to 1,300 um from their parent
+# buffer (three leaves of tap 10 at the south edge, 5.99 to 6.02 ns), and the earliest are
+# leaves whose balancing cells came out too long on placement estimates (5.20 ns). Here the
+# routed database is extracted at max RC, as sign-off does at ss, and the leaves are listed in
+# a session of its own. Leaves late against the domain's mean get a feed of their own, and
+# leaves early against the latest of the rest get one delay cell. The second round (trim2)
+# measures again and only adds delay cells.
+set late_margin 0.35
+set window 0.55
+if {![info exists trim_late]} {
+    set trim_late 1
+}
+set ::env(EXTRACT_ODB) $::env(STAGE_INPUT)
+set ::env(EXTRACT_RC) max
+set ::env(EXTRACT_SPEF) $stage_dir/max.spef
+if {[catch {exec openroad -exit -no_init -threads 4 flow/extract.tcl 2>@1} output] || ![file exists $stage_dir/max.spef]} {
+    puts [join [lrange [split [string trim $output] \n] end-20 end] \n]
+    error "max-RC extraction failed"
+}
+set ::env(TRIM_ODB) $::env(STAGE_INPUT)
+set ::env(TRIM_SPEF) $stage_dir/max.spef
+if {[catch {exec openroad -exit -no_init -threads 4 flow/trim_list.tcl 2>@1} output]} {
+    puts [join [lrange [split [string trim $output] \n] end-20 end] \n]
+    error "leaf listing failed"
+}
+set listing [open $stage_dir/leaves.txt w]
+puts $listing [join [lsearch -all -inline -regexp [split $output \n] {^(LEAF|SINKS) }] \n]
+close $listing
+set leaves {}
+set means [dict create]
+foreach line [split $output \n] {
+    if {[regexp {^LEAF (\S+) (\S+) (\S+) (\S+) (\d+) (\S+) (\S+)$} $line -> clock net driver parent sinks earliest latest]} {
+        lappend leaves [list $clock $net $driver $parent $sinks $earliest $latest]
+    } elseif {[regexp {^SINKS (\S+) (\d+) (\S+)$} $line -> clock count mean]} {
+        dict set means $clock $mean
+    }
+}
+if {[dict size $means] != 5 || ![llength $leaves]} {
+    error "leaf listing incomplete: [dict size $means] domains, [llength $leaves] leaves"
+}
+file delete $stage_dir/max.spef
+
+load_tree_stage $::env(STAGE_INPUT)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+        error "no instance $name"
+    }
+    return $inst
+}
+
+proc find_net {name} {
+    set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+    if {$net eq "NULL"} {
+        error "no net $name"
+    }
+    return $net
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Only a clock buffer or delay cell is copied or delayed; leaves behind gates stay as they are.
+proc is_clock_buffer {inst} {
+    return [regexp {__(clkbuf_|clkdlybuf4s)} [[$inst getMaster] getName]]
+}
+
+# Registers on a net that also drives tree buffers or gates would delay the subtree as well.
+proc drives_tree {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[regexp {__(clkbuf|clkdlybuf4s|buf_|s?dlclkp)} [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# ROOM FOR THE NEW CELLS
+foreach inst [$block getInsts] {
+    if {[string match FILLER_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+    }
+}
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getPlacementStatus]
+}
+global_route -start_incremental
+set touched {}
+set moved {}
+set stage [file tail $stage_dir]
+
+# WINDOW PER DOMAIN
+set late_leaves {}
+set early_leaves {}
+set tops [dict create]
+foreach clock [dict keys $means] {
+    set mean [dict get $means $clock]
+    set domain [lsearch -all -inline -index 0 $leaves $clock]
+    set top 0
+    set late 0
+    foreach leaf $domain {
+        lassign $leaf - net driver parent sinks earliest latest
+        if {$trim_late && $latest > $mean + $late_margin} {
+            lappend late_leaves $leaf
+            incr late
+        } else {
+            set top [expr {max($top, $latest)}]
+        }
+    }
+    dict set tops $clock $top
+    set bottom [expr {$top - $window}]
+    set early 0
+    foreach leaf $domain {
+        lassign $leaf - net driver parent sinks earliest latest
+        if {$earliest < $bottom} {
+            lappend early_leaves $leaf
+            incr early
+        }
+    }
+    puts [format "%s: %d leaves, mean %.3f ns, latest of the rest %.3f ns, %d late (over %.3f ns), %d early (under %.3f ns)" \
+        $clock [llength $domain] $mean $top $late [expr {$mean + $late_margin}] $early $bottom]
+}
+
+# FEEDS FOR LATE LEAVES
+# The late leaves of one parent are cut by location into groups of at most 300 um, and each
+# group's leaf buffers move to a copy of the parent buffer, driven from the parent's own input
+# net and placed at the group's buffer nearest its centre. The parent's long wire to them goes.
+set feeds 0
+foreach parent [lsort -unique [lmap leaf $late_leaves {lindex $leaf 3}]] {
+    set parent_net [find_net $parent]
+    set parent_driver [[$parent_net getFirstOutput] getInst]
+    if {![is_clock_buffer $parent_driver]} {
+        puts "late leaves under $parent: parent driver [$parent_driver getName] is not a clock buffer, left as they are"
+        continue
+    }
+    set input_net [[$parent_driver findITerm A] getNet]
+    set points {}
+    foreach leaf [lsearch -all -inline -index 3 $late_leaves $parent] {
+        set driver [find_inst [lindex $leaf 2]]
+        if {![is_clock_buffer $driver]} {
+            puts "late leaf [lindex $leaf 1]: driver is not a clock buffer, left as it is"
+            continue
+        }
+        lappend points [list {*}[centre $driver] $driver]
+    }
+    foreach group [cut_by_location $points [expr {300 * $dbu}]] {
+        set name [$parent_driver getName]_${stage}_$feeds
+        set copy [odb::dbInst_create $block [$parent_driver getMaster] $name]
+        set new_net [odb::dbNet_create $block ${name}_net]
+        $new_net setSigType CLOCK
+        [$copy findITerm A] connect $input_net
+        [$copy findITerm X] connect $new_net
+        foreach point $group {
+            set iterm [[lindex $point 2] findITerm A]
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+        $copy setLocation {*}[sink_nearest_centre $group]
+        $copy setPlacementStatus PLACED
+        lappend moved $copy
+        lappend touched $input_net $parent_net $new_net
+        incr feeds
+        puts "feed $name from [$input_net getName]: [llength $group] leaf buffers"
+    }
+}
+
+# DELAY CELLS FOR EARLY LEAVES
+# A clkbuf_2 in front of the leaf buffer, beside it. On this route a clkbuf_2 feeding one leaf
+# buffer took 0.30 to 0.33 ns at ss (clock_delay_67336575 of commit c13abc8's layout), so a leaf
+# is delayed only where its latest sink stays under the latest of the rest with that step.
+set step 0.35
+set delays 0
+foreach leaf $early_leaves {
+    lassign $leaf clock net driver parent sinks earliest latest
+    set driver [find_inst $driver]
+    set leaf_net [find_net $net]
+    if {![is_clock_buffer $driver] || [drives_tree $leaf_net]} {
+        puts "early leaf $net: driven by [$driver getName], left as it is"
+        continue
+    }
+    if {$latest + $step > [dict get $tops $clock]} {
+        puts "early leaf $net: spread too wide for one delay cell, left as it is"
+        continue
+    }
+    set input_net [[$driver findITerm A] getNet]
+    set name clock_trim_${stage}_$delays
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2] $name]
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $new_net setSigType CLOCK
+    [$cell findITerm A] connect $input_net
+    [$cell findITerm X] connect $new_net
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $new_net
+    $cell setLocation {*}[$driver getLocation]
+    $cell setPlacementStatus PLACED
+    lappend moved $cell
+    lappend touched $input_net $new_net
+    incr delays
+}
+puts "trim: $feeds feeds for late leaves, $delays delay cells for early leaves"
+if {!$feeds && !$delays} {
+    save_stage $::env(STAGE_OUTPUT)
+    return
+}
+
+# LEGALIZE THE NEW CELLS ONLY
+set_placement_padding -masters $tie_master -left 1 -right 1
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && $inst ni $moved} {
+        $inst setPlacementStatus [dict get $before $name]
+    }
+}
+global_connect
+
+foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "clock nets to route again: [llength [lsort -unique $touched]]"
+global_route -end_incremental -congestion_iterations 10 -allow_congestion
+
+# ROUTE
+set_placement_padding -masters $tie_master -left 0 -right 0
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+route_detailed $::env(STAGE_OUTPUT) $stage_dir/drc.rpt
