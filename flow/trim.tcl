@@ -2,7 +2,6 @@ source flow/settings.tcl
 source flow/checks.tcl
 source flow/tree.tcl
 source flow/route.tcl
-source flow/leaf_cut.tcl
 set stage_dir $::env(STAGE_DIR)
 
 # SKEW ON THE ROUTE
@@ -70,11 +69,6 @@ proc find_net {name} {
     return $net
 }
 
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # Only a clock buffer or delay cell is copied or delayed; leaves behind gates stay as they are.
 proc is_clock_buffer {inst} {
     return [regexp {__(clkbuf_|clkdlybuf4s)} [[$inst getMaster] getName]]
@@ -139,9 +133,11 @@ foreach clock [dict keys $means] {
 }
 
 # FEEDS FOR LATE LEAVES
-# The late leaves of one parent are cut by location into groups of at most 300 um, and each
-# group's leaf buffers move to a copy of the parent buffer, driven from the parent's own input
-# net and placed at the group's buffer nearest its centre. The parent's long wire to them goes.
+# The late leaf buffers of one parent move to a copy of the parent buffer that stands beside it
+# and is driven from the parent's own input net, so that the parent's long wire to them is split
+# off and driven on its own. (Copies placed at the late leaves themselves loaded the parent's
+# input net with 750 to 1,300 um of wire each: on the first trial the rest of tap 10 came
+# 0.4 ns later.)
 set feeds 0
 foreach parent [lsort -unique [lmap leaf $late_leaves {lindex $leaf 3}]] {
     set parent_net [find_net $parent]
@@ -151,34 +147,33 @@ foreach parent [lsort -unique [lmap leaf $late_leaves {lindex $leaf 3}]] {
         continue
     }
     set input_net [[$parent_driver findITerm A] getNet]
-    set points {}
+    set drivers {}
     foreach leaf [lsearch -all -inline -index 3 $late_leaves $parent] {
         set driver [find_inst [lindex $leaf 2]]
         if {![is_clock_buffer $driver]} {
             puts "late leaf [lindex $leaf 1]: driver is not a clock buffer, left as it is"
             continue
         }
-        lappend points [list {*}[centre $driver] $driver]
+        lappend drivers $driver
     }
-    foreach group [cut_by_location $points [expr {300 * $dbu}]] {
-        set name [$parent_driver getName]_${stage}_$feeds
-        set copy [odb::dbInst_create $block [$parent_driver getMaster] $name]
-        set new_net [odb::dbNet_create $block ${name}_net]
-        $new_net setSigType CLOCK
-        [$copy findITerm A] connect $input_net
-        [$copy findITerm X] connect $new_net
-        foreach point $group {
-            set iterm [[lindex $point 2] findITerm A]
-            $iterm disconnect
-            $iterm connect $new_net
-        }
-        $copy setLocation {*}[sink_nearest_centre $group]
-        $copy setPlacementStatus PLACED
-        lappend moved $copy
-        lappend touched $input_net $parent_net $new_net
-        incr feeds
-        puts "feed $name from [$input_net getName]: [llength $group] leaf buffers"
+    if {![llength $drivers]} continue
+    set name [$parent_driver getName]_${stage}_$feeds
+    set copy [odb::dbInst_create $block [$parent_driver getMaster] $name]
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $new_net setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm X] connect $new_net
+    foreach driver $drivers {
+        set iterm [$driver findITerm A]
+        $iterm disconnect
+        $iterm connect $new_net
     }
+    $copy setLocation {*}[$parent_driver getLocation]
+    $copy setPlacementStatus PLACED
+    lappend moved $copy
+    lappend touched $input_net $parent_net $new_net
+    incr feeds
+    puts "feed $name beside [$parent_driver getName]: [llength $drivers] leaf buffers"
 }
 
 # DELAY CELLS FOR EARLY LEAVES
