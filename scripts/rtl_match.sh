@@ -5,13 +5,35 @@ set -euo pipefail
 netlist="${1:-build/flow/synth/ring_switch.v}"
 build="${2:-build/own/rtl_match}"
 depth="${RTL_MATCH_DEPTH:-4}"
-# The proof does not finish yet: on the synthesized netlist of commit 74d5cf6 the sweep and the
-# first sequential pass took about 5 minutes, the second pass did not end within 15 on a loaded
-# machine, and 246 points were left for induction at 2 to 3 s each. The limit stays at 5
-# minutes, so the check fails by time-out until the proof is made cheaper.
-limit="${RTL_MATCH_SECONDS:-300}"
+jobs="${RTL_MATCH_JOBS:-8}"
+# On the netlist synthesized from the RTL of commit 621bf37 the whole check ran 4 min 13 s with
+# 8 processes, so the limit leaves room for a loaded machine.
+limit="${RTL_MATCH_SECONDS:-900}"
+deadline=$((SECONDS + limit))
 
 fail() { echo "rtl_match: FAIL, $*"; exit 1; }
+
+time_left() {
+    left=$((deadline - SECONDS))
+    [ "$left" -gt 0 ] || fail "proof timed out after $limit s"
+}
+
+yosys_status() {
+    [ "$1" -ne 124 ] || fail "proof timed out after $limit s in $3"
+    if [ "$1" -ne 0 ]; then
+        grep -m5 "ERROR" "$2" || tail -5 "$2"
+        fail "yosys stopped with status $1 in $3"
+    fi
+}
+
+run_yosys() {
+    time_left
+    local rc=0
+    timeout "$left" yosys -l "$2" "$1" > /dev/null 2>&1 || rc=$?
+    yosys_status "$rc" "$2" "$(basename "$1")"
+}
+
+trap 'kill $(jobs -pr) 2> /dev/null || true' EXIT
 
 for tool in yosys python3 timeout; do
     command -v "$tool" >/dev/null || fail "$tool is not installed"
@@ -55,18 +77,47 @@ opt_clean
 opt -nodffe -nosdff
 fsm -encfile $build/fsm_map.txt
 EOF
-timeout 300 yosys -q -l "$build/fsm.log" "$build/fsm.ys" > /dev/null 2>&1 \
-    || { tail -20 "$build/fsm.log"; fail "FSM extraction did not run"; }
+
+# TWIN REGISTERS
+# Synthesis keeps one flop for registers with the same next state and reset (a Gray pointer bit
+# and its binary twin, for example), so the netlist has no name for the others. Left unpaired,
+# such an RTL register runs free in the proof and every register that reads it stays unproven.
+# The same merge on a bit-level copy of the RTL names the twins, and each missing twin name is
+# then given to the netlist flop of its group. Every added name is one more proof obligation.
+cat > "$build/twins.ys" <<EOF
+$read_rtl
+proc
+flatten
+memory -nomap
+memory_map
+opt_clean
+techmap
+opt_expr
+opt_dff
+opt_expr
+opt_clean
+splitnets
+rename -wire t:\$_*FF*
+debug opt_merge
+EOF
+time_left
+timeout "$left" yosys -l "$build/twins.log" "$build/twins.ys" > /dev/null 2>&1 &
+twins=$!
+run_yosys "$build/fsm.ys" "$build/fsm.log"
+rc=0
+wait "$twins" || rc=$?
+yosys_status "$rc" "$build/twins.log" twins.ys
 test -f "$build/fsm_map.txt" || : > "$build/fsm_map.txt"
 
 # NETLIST COPY
 # Each recoded state register is split into bits in the netlist, so its bits are gathered into
 # one word of the RTL name and left out of the name matching.
-python3 - "$netlist" "$build/fsm_map.txt" "$build/netlist.v" "$build/blacklist.txt" "$build/fsm_wires.txt" <<'EOF'
+python3 - "$netlist" "$build/fsm_map.txt" "$build/twins.log" "$build/twins.txt" "$build/netlist.v" \
+    "$build/blacklist.txt" "$build/fsm_wires.txt" <<'EOF'
 import re
 import sys
 
-source, map_file, target, blacklist, words = sys.argv[1:]
+source, map_file, twins_log, twins_file, target, blacklist, words = sys.argv[1:]
 text = open(source).read()
 if text.count("endmodule") != 1:
     sys.exit("rtl_match: FAIL, the netlist must hold exactly one module")
@@ -93,6 +144,42 @@ with open(blacklist, "w") as names, open(words, "w") as word_names:
         for index in range(max(rtl_width, gate_width)):
             names.write(f"{name}[{index}]\n")
         word_names.write(f"{name} {rtl_width} {gate_width}\n")
+
+# Twin names missing in the netlist, on the flop of their group
+parent = {}
+def root(name):
+    while parent.setdefault(name, name) != name:
+        name = parent[name]
+    return name
+identical = r"Cell `\\([^$\s]+)\$_\w+_' is identical to cell `\\([^$\s]+)\$_\w+_'"
+merged = re.findall(identical, open(twins_log).read())
+for first, second in merged:
+    parent[root(first)] = root(second)
+
+flop = re.compile(r"^  sky130_fd_sc_hd__(?:e?dfx|dfr|dfs)\w+ \\(\S+?)(?:\$_\w+_)? +\((.*?)\);$", re.M | re.S)
+pin = re.compile(r"\.(\w+)\((\\\S+ |[^()]*)\)")
+outputs = {}
+for instance in flop.finditer(text):
+    output = dict(pin.findall(instance.group(2))).get("Q", "").strip()
+    if output:
+        outputs.setdefault(instance.group(1), output)
+        outputs.setdefault(output.lstrip("\\"), output)
+nets = set(re.findall(r"\\(\S+) ", text))
+nets |= set(re.findall(r"^ *(?:wire|input|output|inout) +(?:\[[^]]*\] +)?(\w+) *;", text, re.M))
+groups = {}
+for name in parent:
+    groups.setdefault(root(name), []).append(name)
+named = 0
+for members in groups.values():
+    output = next((outputs[name] for name in sorted(members) if name in outputs), None)
+    for name in members:
+        if output and name not in nets:
+            added.append(f"  wire \\{name} ;\n")
+            added.append(f"  assign \\{name}  = {output} ;\n")
+            named += 1
+with open(twins_file, "w") as pairs:
+    pairs.writelines(" ".join(sorted(members)) + "\n" for members in groups.values())
+print(f"rtl_match: {len(merged)} twin registers in the RTL, {named} named on their netlist flop")
 open(target, "w").write(text.replace("endmodule", "".join(added) + "endmodule"))
 EOF
 
@@ -173,39 +260,175 @@ abc -g AND -script +strash;fraig;map
 opt_merge
 opt_clean
 tee -o $build/status_sweep.log equiv_status
-
-equiv_simple -seq 1
-tee -o $build/status_simple.log equiv_status
-
-# Registers that synthesis merged with a twin are one cycle late on the RTL side, and the
-# recoded state register needs its reachable codes. Induction runs on the unproven regions
-# only, since the whole design makes every step far too slow. The clock gates and SRAMs have
-# no SAT model there, and their outputs stay free.
-equiv_simple -seq 2
-cd equiv
-equiv_mark
-select -set unproved a:equiv_region=0 %n
-equiv_induct -ignore-unknown-cells -seq $depth @unproved
 cd ..
-tee -o $build/status.log equiv_status
+write_rtlil $build/sweep.il
 EOF
 
 start=$SECONDS
-rc=0
-timeout "$limit" yosys -l "$build/prove.log" "$build/prove.ys" > /dev/null 2>&1 || rc=$?
-echo "rtl_match: proof ran $((SECONDS - start)) s"
-if [ "$rc" -eq 124 ]; then
-    fail "proof timed out after $limit s"
-fi
-if [ "$rc" -ne 0 ]; then
-    grep -m5 "ERROR" "$build/prove.log" || tail -5 "$build/prove.log"
-    fail "yosys stopped with status $rc"
-fi
-
-# RESULTS
-for log in pairs status_start status_sweep status_simple status; do
+run_yosys "$build/prove.ys" "$build/prove.log"
+for log in pairs status_start status_sweep; do
     test -f "$build/$log.log" || fail "the proof wrote no $log.log"
 done
+test -f "$build/sweep.il" || fail "the proof wrote no sweep.il"
+sed -n 's/^ *Unproven \$equiv \([^ ]*\): .*/\1/p' "$build/status_sweep.log" > "$build/unproved_sweep.txt"
+echo "rtl_match: read, pairing and sweep ran $((SECONDS - start)) s, $(wc -l < "$build/unproved_sweep.txt") points left"
+
+# TWIN POINTS
+# Two RTL twins paired with one netlist flop are equal only from reset on, so neither point
+# holds by induction unless the twins are assumed equal as well. Each twin pair therefore gets
+# a point of its own between the two RTL registers, proven like the others.
+python3 - "$build/sweep.il" "$build/twins.il" "$build/twins.txt" "$build/unproved_sweep.txt" <<'EOF' \
+    || fail "the twin points were not added"
+import sys
+
+source, target, twins_file, unproved = sys.argv[1:]
+lines = open(source).read().split("\n")
+top = lines.index("module \\equiv")
+end = lines.index("end", top)
+wires = {line.split()[-1] for line in lines[top:end] if line.startswith("  wire ")}
+
+added = []
+for line in open(twins_file):
+    paired = [f"\\{name}_gold" for name in line.split() if f"\\{name}_gold" in wires]
+    for other in paired[1:]:
+        name = f"$rtl_match$twin${len(added)}"
+        lines[end:end] = [f"  wire {name}$y", f"  cell $equiv {name}", f"    connect \\A {paired[0]}",
+                          f"    connect \\B {other}", f"    connect \\Y {name}$y", "  end"]
+        end += 6
+        added.append(name)
+open(target, "w").write("\n".join(lines))
+with open(unproved, "a") as names:
+    names.writelines(f"{name}\n" for name in added)
+print(f"rtl_match: {len(added)} twin points added")
+EOF
+
+# SEQUENTIAL PASSES
+# The points left after the sweep are dealt in fixed shares by a hash of the cell name, and one
+# Yosys per share runs equiv_simple on the same swept design. SAT gives a $equiv cell the value
+# of its gold input, so the proof of one point never rests on another point being proven, and
+# a point proven in any share holds for the whole design. The proven cells then get B tied to
+# A in the design text, exactly as equiv_simple marks them in place.
+simple_pass() {
+    local name=$1 seq=$2 source=$3 target=$4 unproved=$5
+    local pass="$build/$name" start=$SECONDS share rc
+    local -a pids=()
+    mkdir -p "$pass"
+    python3 - "$unproved" "$pass" "$jobs" <<'EOF'
+import sys
+import zlib
+
+unproved, pass_dir, jobs = sys.argv[1], sys.argv[2], int(sys.argv[3])
+shares = [[] for _ in range(jobs)]
+for name in open(unproved).read().split():
+    shares[zlib.crc32(name.encode()) % jobs].append(name)
+for index, names in enumerate(shares):
+    with open(f"{pass_dir}/share{index}.sel", "w") as selection:
+        selection.writelines(f"equiv/{name}\n" for name in names)
+EOF
+    time_left
+    for ((share = 0; share < jobs; share++)); do
+        pids+=("")
+        [ -s "$pass/share$share.sel" ] || continue
+        cat > "$pass/share$share.ys" <<EOF
+read_rtlil $source
+select -read $pass/share$share.sel
+select -set share %
+select -clear
+select -assert-count $(wc -l < "$pass/share$share.sel") @share
+equiv_simple -seq $seq @share
+tee -o $pass/status$share.log equiv_status @share
+EOF
+        timeout "$left" yosys -l "$pass/share$share.log" "$pass/share$share.ys" > /dev/null 2>&1 &
+        pids[$share]=$!
+    done
+    for ((share = 0; share < jobs; share++)); do
+        [ -n "${pids[$share]}" ] || continue
+        rc=0
+        wait "${pids[$share]}" || rc=$?
+        yosys_status "$rc" "$pass/share$share.log" "$name share $share"
+    done
+
+    python3 - "$source" "$target" "$unproved" "$pass" "$jobs" <<'EOF' || fail "the $name results do not merge"
+import re
+import sys
+
+source, target, unproved, pass_dir = sys.argv[1:5]
+jobs = int(sys.argv[5])
+left = open(unproved).read().split()
+proved = set()
+for index in range(jobs):
+    share = {line.strip()[len("equiv/"):] for line in open(f"{pass_dir}/share{index}.sel")}
+    if not share:
+        continue
+    status = open(f"{pass_dir}/status{index}.log").read()
+    found = re.search(r"Found (\d+) \$equiv cells", status)
+    if not found or int(found.group(1)) != len(share):
+        sys.exit(f"rtl_match: share {index} does not report its {len(share)} points")
+    open_points = set(re.findall(r"Unproven \$equiv (\S+): ", status))
+    if not open_points <= share:
+        sys.exit(f"rtl_match: share {index} reports points it was not given")
+    proved |= share - open_points
+
+lines = open(source).read().split("\n")
+marked = 0
+cell = gold = bpin = None
+for number, line in enumerate(lines):
+    fields = line.split()
+    if fields[:2] == ["cell", "$equiv"]:
+        cell = fields[2].lstrip("\\") if fields[2].lstrip("\\") in proved else None
+        gold = bpin = None
+    elif cell and fields[:2] == ["connect", "\\A"]:
+        gold = line.split("\\A ", 1)[1]
+    elif cell and fields[:2] == ["connect", "\\B"]:
+        bpin = number
+    elif cell and fields == ["end"]:
+        if gold is None or bpin is None:
+            sys.exit(f"rtl_match: no A or B pin found on {cell}")
+        lines[bpin] = lines[bpin].split("\\B ", 1)[0] + "\\B " + gold
+        marked += 1
+        cell = None
+if marked != len(proved):
+    sys.exit(f"rtl_match: {marked} of {len(proved)} proven points marked in the design")
+open(target, "w").write("\n".join(lines))
+with open(f"{pass_dir}/proved.txt", "w") as names:
+    names.writelines(f"{name}\n" for name in sorted(proved))
+with open(f"{pass_dir}/unproved.txt", "w") as names:
+    names.writelines(f"{name}\n" for name in left if name not in proved)
+EOF
+    echo "rtl_match: equiv_simple -seq $seq on $jobs shares proved $(wc -l < "$pass/proved.txt") of $(wc -w < "$unproved") points in $((SECONDS - start)) s"
+}
+
+simple_pass simple 1 "$build/twins.il" "$build/simple.il" "$build/unproved_sweep.txt"
+simple_pass simple2 2 "$build/simple.il" "$build/simple2.il" "$build/simple/unproved.txt"
+
+# INDUCTION
+# The points left, among them the twin points and the recoded state register, depend on which
+# states are reachable. They are proven together by induction, each step assuming all of them
+# for the steps before. The model holds only their input cones up to the proven points, since
+# the whole design makes every step far too slow. The proven cells at that edge stay in the
+# model, because a cone that reads both a proven point and the RTL net behind it would otherwise
+# see two unrelated values. The clock gates and SRAMs have no SAT model, and their outputs stay
+# free.
+sed 's|^|equiv/|' "$build/simple2/unproved.txt" > "$build/induct.sel"
+cat > "$build/induct.ys" <<EOF
+read_rtlil $build/simple2.il
+select -read $build/induct.sel
+select -set open %
+select -clear
+select -assert-count $(wc -l < "$build/induct.sel") @open
+cd equiv
+select -set cone @open %ci1 %ci*:-\$equiv
+select -set cone @cone %ci1:+\$equiv[Y] @cone %u
+equiv_induct -ignore-unknown-cells -seq $depth @cone
+cd ..
+tee -o $build/status.log equiv_status
+EOF
+start=$SECONDS
+run_yosys "$build/induct.ys" "$build/induct.log"
+echo "rtl_match: induction ran $((SECONDS - start)) s"
+
+# RESULTS
+test -f "$build/status.log" || fail "the proof wrote no status.log"
 python3 - "$netlist" "$build" <<'EOF'
 import re
 import sys
@@ -242,15 +465,19 @@ unpaired = sorted(set(registers) - paired)
 
 points, proved_start, _ = status("status_start.log")
 swept, proved_sweep, _ = status("status_sweep.log")
-_, proved_simple, _ = status("status_simple.log")
 final, proved, unproved = status("status.log")
+twins = sum(1 for line in open(f"{build}/unproved_sweep.txt") if line.startswith("$rtl_match$twin$"))
+proved_simple = len(open(f"{build}/simple/proved.txt").read().split())
+proved_simple2 = len(open(f"{build}/simple2/proved.txt").read().split())
 
 print(f"rtl_match: netlist registers {len(registers)}, paired with the RTL by name {len(paired)}, unpaired {len(unpaired)}")
 for q in unpaired[:10]:
     print(f"rtl_match: unpaired register {registers[q]} (output {q})")
-print(f"rtl_match: equivalence points {points}, {final} after merging; proved structurally {proved_start}, "
-      f"by the sweep {proved_sweep - proved_start - (points - swept)}, by equiv_simple {proved_simple - proved_sweep}, "
-      f"by equiv_simple -seq 2 and equiv_induct {proved - proved_simple}, unproved {final - proved}")
+print(f"rtl_match: equivalence points {points}, {final - twins} after merging, and {twins} twin points; "
+      f"proved structurally {proved_start}, "
+      f"by the sweep {proved_sweep - proved_start - (points - swept)}, by equiv_simple {proved_simple}, "
+      f"by equiv_simple -seq 2 {proved_simple2}, by equiv_induct {proved - proved_sweep - proved_simple - proved_simple2}, "
+      f"unproved {final - proved}")
 for gold, gate in unproved[:20]:
     print(f"rtl_match: unproved {point(gold)} (netlist {gate.lstrip(chr(92))})")
 verdict = "PASS" if final > 0 and proved == final else "FAIL"
