@@ -97,7 +97,8 @@ $(eval $(call stage,antenna3,$(call stage_odb,eco3),flow/antenna.tcl flow/tree.t
 $(eval $(call stage,leaves,$(call stage_odb,antenna3),flow/leaf_slew.tcl flow/leaf_cut.tcl flow/extract.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
 $(eval $(call stage,trim,$(call stage_odb,leaves),flow/trim_list.tcl flow/extract.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
 $(eval $(call stage,trim2,$(call stage_odb,trim),flow/trim.tcl flow/trim_list.tcl flow/extract.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
-$(eval $(call stage,eco4,$(call stage_odb,trim2),flow/eco.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl flow/extract.tcl))
+$(eval $(call stage,trim3,$(call stage_odb,trim2),flow/trim.tcl flow/trim_list.tcl flow/extract.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
+$(eval $(call stage,eco4,$(call stage_odb,trim3),flow/eco.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl flow/extract.tcl))
 $(eval $(call stage,antenna4,$(call stage_odb,eco4),flow/antenna.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
 $(eval $(call stage,final,$(call stage_odb,antenna4),flow/tree.tcl))
 
