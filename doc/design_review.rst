@@ -331,10 +331,12 @@ showed no fault.
      - Own clock-tree check at the clock-tree stage (runs/clock_tree.rst,
        flow of 10d5632: every domain within 0.6 ns of skew at every corner,
        0.59 ns in clk_core at ss; insertion 5.5 to 6.1 ns at ss), and on the
-       final database of the sign-off run of commit c13abc8 with its
-       extraction: skew at ss 0.82 ns in clk_core and 0.68 ns in clk_pix,
-       the other domains within 0.16 ns; every domain within 0.5 ns at tt
-       and ff; insertion 5.5 to 6.0 ns at ss. Open.
+       final database of the sign-off run of commit 3f5cd98 with its
+       extraction, after three rounds of skew trimming on the route: skew
+       at ss 0.58 ns in clk_core and 0.57 ns in clk_pix (0.82 and 0.68 ns
+       before the trim), the other domains within 0.16 ns; every domain
+       within 0.4 ns at tt and ff. Insertion 5.45 to 5.97 ns at ss stays
+       open.
    * - DR22
      - Fitting placement RC to the whole gap between placement and
        global-route timing, or trusting ideal clocks at placement, leaves
@@ -353,8 +355,8 @@ showed no fault.
      - minor
      - Leaves of at most 20 sinks within 100 um, driven by ``clkbuf_8`` or
        ``clkbuf_16``.
-     - Sign-off clocks on the routed database of commit c13abc8: no pin
-       over 150 ps at tt, worst 121 ps, after the tree stage cut the leaves
+     - Sign-off clocks on the routed database of commit 3f5cd98 (and of
+       c13abc8 before it): no pin over 150 ps at tt, worst 121 ps, after the tree stage cut the leaves
        wider than 200 um into parts of 100 um (runs/clock_tree.rst). Closed.
    * - DR24
      - One tap per SRAM group reaches far macros through 1.4 mm of wire,
@@ -369,7 +371,7 @@ showed no fault.
        estimates.
      - Sign-off slack (hold at ff) and the hold report, SRAM-launched paths
        listed apart (runs/hold.rst). On the final database of commit
-       c13abc8: hold +0.059 ns at ff, SRAM-launched paths +6.299 ns at ff
+       3f5cd98: hold +0.061 ns at ff, SRAM-launched paths +6.230 ns at ff
        (estimates).
    * - DR25
      - The size was corrected to 0.855 mm2 of cells but the floorplan still
@@ -382,6 +384,7 @@ showed no fault.
        at placement); placed and synthesized counts are reported side by
        side.
      - Floorplan check in CI (7 of 7, the box among them). The sign-off
-       goal on ``die_area_um2`` is met on the run of commit c13abc8,
+       goal on ``die_area_um2`` is met on the runs of commits c13abc8 and
+       3f5cd98,
        7.6789 mm2 against 7.6789 mm2 (7.7316 on the run of commit 74d5cf6).
        Closed.

@@ -624,3 +624,90 @@ sign-off run of commit c13abc8 (runs/signoff.rst) read the worst clock-pin slew 
 The routed skew at ss rose over the stage's figures by 0.23 ns in clk_core and 0.13 ns in
 clk_pix, and both miss 0.6 ns there; at tt and ff every domain passes. Insertion at ss is
 unchanged in kind, 5.5 to 6.0 ns against 3.5.
+
+Skew trim on the route
+----------------------
+
+The routed skew at ss comes from two kinds of leaf that the placement estimates did not show.
+On the sign-off extraction of commit c13abc8's layout the latest clk_core sinks were three
+leaves of tap 10 at the south edge (``clknet_leaf_46``, ``clknet_leaf_47`` and
+``clk_sram_leaf_9``, 5.99 to 6.02 ns), whose parent ``clkbuf_2_3_0_clk_core_tap_10_net``
+reaches them over 800 to 1,300 um of wire; every other clk_core leaf was at or under 5.84 ns.
+The earliest were 42 leaves of taps 13 and 14 at 5.20 to 5.29 ns, most of them behind a
+balancing cell that came out longer than its step on placement estimates. In clk_pix the
+earliest were nine leaves of the port and synchronizer registers (5.29 to 5.41 ns) against
+the camera 3 entry-gate leaves at 5.96 ns.
+
+Two stages after the leaf stage (flow/trim.tcl, run as ``trim`` and ``trim2``) now extract
+the routed database at max RC, as sign-off does at ss, and list every leaf's earliest and
+latest arrival in a session of their own (flow/trim_list.tcl). A leaf more than 0.35 ns after
+its domain's mean moves to a copy of its parent buffer that stands beside the parent and is
+driven from the parent's input net. A leaf whose earliest sink is more than 0.55 ns before the
+latest of the rest gets a ``clkbuf_2`` in front of its buffer; on this route such a cell takes
+0.30 to 0.33 ns at ss. The second stage measures again and adds delay cells only, because a
+delay cell takes a leaf buffer's load off its parent net and the siblings then come earlier.
+The listing of the first stage read the same skew as the own check on the sign-off extraction
+(0.819 and 0.676 ns against 0.819 and 0.677).
+
+The first trial placed each copy at its late leaves. The copies then loaded tap 10's input
+net with 750 to 1,300 um of wire each, and the rest of tap 10 came 0.38 to 0.46 ns later
+(6.20 ns); the second stage would have put delay cells on 1,165 leaves, so it was stopped. The
+copy now stands beside the parent, and the parent's long wire to the late leaves is split off
+and driven on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage listing (max RC, ss)
+     - clk_core earliest / latest / skew (ns)
+     - clk_pix earliest / latest / skew (ns)
+     - change
+   * - trim (before)
+     - 5.199 / 6.018 / 0.819
+     - 5.286 / 5.963 / 0.676
+     - one copy of ``clkbuf_2_3_0_clk_core_tap_10_net`` for the three late leaves; 51 delay
+       cells (42 clk_core, 9 clk_pix)
+   * - trim2 (after the first stage)
+     - 5.213 / 5.837 / 0.623
+     - 5.356 / 5.963 / 0.607
+     - 27 delay cells, among them the three leaves of the copy, which came to 5.21 to 5.27 ns
+   * - trim3 (after the second stage)
+     - 5.221 / 5.837 / 0.615
+     - 5.376 / 5.962 / 0.586
+     - 16 delay cells
+
+The second round's 27 cells again took load off their parent nets, and the sign-off run of
+commit d9ab4e5 read clk_core at 0.614 ns of skew at ss. A third round (``trim3``, the same
+script) added 16 cells. In all, the three rounds added one ``clkbuf_16`` feed and 94
+``clkbuf_2`` delay cells; the fourth ECO round that follows changed 4 cells and added no hold
+buffer. The own check on the extraction of the sign-off run of commit 3f5cd98:
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - insertion ss / tt / ff (ns)
+     - skew ss / tt / ff (ns)
+   * - clk_core
+     - 5.843 / 3.282 / 2.131
+     - 0.580 / 0.360 / 0.230
+   * - clk_rxa
+     - 5.563 / 3.098 / 2.037
+     - 0.153 / 0.078 / 0.056
+   * - clk_rxb
+     - 5.705 / 3.195 / 2.091
+     - 0.151 / 0.121 / 0.086
+   * - clk_pix
+     - 5.965 / 3.333 / 2.183
+     - 0.571 / 0.290 / 0.175
+   * - pclk
+     - 5.453 / 3.139 / 2.091
+     - 0.117 / 0.075 / 0.055
+
+Every domain is now within 0.6 ns of skew at every corner on the routed database. The margin
+in clk_core is 0.02 ns, since each round's delay cells move their siblings by a few tens of
+picoseconds that the round cannot see. Insertion at ss is unchanged in kind (5.45 to 5.97 ns)
+and still misses 3.5 ns in every domain, for the reason under "Library first". The trim
+stages repeat about 40 lines of the leaf stage (legalizing only the new cells, rerouting the
+touched nets); sharing them would change the leaf stage's key and rebuild the layout from
+there, so it was left for the next layout.

@@ -233,3 +233,76 @@ From the report::
 The clock-tree stage added 2,042 of the 2,046 buffers, the shift stage 3 and the first ECO
 round 1. All of them bind at ff. Against the 8% budget the hold buffers take 1.66% of
 standard-cell area.
+
+Sign-off run of commit 3f5cd98
+------------------------------
+
+Database: the final database of the ``make signoff`` run on commit 3f5cd98 (runs/signoff.rst,
+three rounds of skew trimming on the route), with the parasitics that its sign-off run
+extracted, made by ``make hold-report HOLD_SPEF_DIR=build/signoff/full/parasitics`` as a step
+of that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - worst hold slack (ns)
+     - violating endpoints
+     - worst endpoint (startpoint)
+   * - func
+     - ss_100C_1v60
+     - +0.374
+     - 0
+     - ``u_apb_regs.apb_rdata[27]$_DFFE_PN0P_/RESET_B`` (``u_reset_apb.stage2_q``, removal)
+   * - func
+     - tt_025C_1v80
+     - +0.144
+     - 0
+     - ``u_crossbar.u_lane_b.u_insertion.storage[1][34]$_DFFE_PP_/SCD``
+   * - func
+     - ff_n40C_1v95
+     - +0.039
+     - 0
+     - ``u_apb_regs.g_counter[5].u_counter.low_count[2]$_DFFE_PN0P_/SCD`` (``scan_in[1]``)
+   * - shift
+     - ss_100C_1v60
+     - +0.294
+     - 0
+     - ``u_reset_pix.stage2_q$_DFF_PN0_/RESET_B`` (``rst_pix_n``, removal)
+   * - shift
+     - tt_025C_1v80
+     - +0.035
+     - 0
+     - ``u_reset_apb.stage2_q$_DFF_PN0_/RESET_B`` (``rst_apb_n``, removal)
+   * - shift
+     - ff_n40C_1v95
+     - +0.019
+     - 0
+     - same
+
+The sign-off command's slack check on the same database reads hold at +0.381, +0.144 and
++0.061 ns in both modes, the shift-mode removal on ``rst_apb_n`` at +0.078 ns (tt) and
++0.026 ns (ff). Its worst func path at ff is not the ``scan_in[1]`` path that the report
+lists. The two were not compared further, so the report's smaller figures stand as the margin
+of those paths. On the run of commit d9ab4e5, whose layout differs only by the last
+trim round's 16 delay cells, the report read the removal on ``rst_apb_n`` at ff as -0.014 ns
+(2 endpoints) while sign-off read +0.026 ns; that difference is open.
+
+SRAM-launched paths (read data into the 256 read-data registers) are estimates, since the
+SRAMs have a typical view only and the constraints derate their early delays to 0.65 at every
+corner. Their worst hold slack is +5.800, +6.052 and +6.230 ns at ss, tt and ff in func, with
+no violating endpoint. In shift mode no SRAM path is checked.
+
+From the report::
+
+    Hold buffers: 2046, 20480 um2 of 1231101 um2 standard-cell area (1.66%, budget 8%).
+    stage    repair      binding              buffers  area_um2  share_%
+    cts      func        func/ff_n40C_1v95       2042     20440     1.66
+    eco      func        func/ff_n40C_1v95          1        10     0.00
+    shift    shift       shift/ff_n40C_1v95         3        30     0.00
+    all      -           all                     2046     20480     1.66
+
+The skew-trim stages and the fourth ECO round added no hold buffer, so the count is that of
+the run of commit c13abc8. Against the 8% budget the hold buffers take 1.66% of
+standard-cell area.

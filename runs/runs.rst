@@ -230,3 +230,13 @@ otherwise, and the scan controls free.
      - 0 after 6 iterations, and after every later route stage
      - 1,230,530 standard-cell (hold-buffer check)
      - signoff.rst, hold.rst, clock_tree.rst
+   * - skew trim on the route (three rounds), sign-off run
+     - commit 621bf37 RTL, flow of commit 3f5cd98
+     - sign-off (``make signoff`` on commit 3f5cd98)
+     - +0.299 at sign-off
+     - 0
+     - +0.061 at sign-off (removal +0.026); 2,046 hold buffers (1.66%)
+     - 148 (global route not run again)
+     - 0 after every trim and ECO route stage
+     - 1,231,101 standard-cell (hold-buffer check)
+     - signoff.rst, hold.rst, clock_tree.rst

@@ -350,3 +350,99 @@ The own checks of the same run:
      - pass (runs/hold.rst)
    * - RTL match (Yosys equivalence of the RTL and the synthesized netlist), and its fault
      - fail: the proof timed out after 300 s, and the fault case stops on the good netlist
+
+Skew trim on the route, two rounds
+----------------------------------
+
+``make signoff THREADS=13`` on commit d9ab4e5, in a worktree whose build folder was copied
+from the previous run's. Only the stages from the new skew trim on (trim, trim2, eco4,
+antenna4, final, GDS and views) were built again; every earlier stage's key matched, and
+the layout step of ``make signoff`` found all of them current. The sign-off command ran in one
+piece in 38 minutes at 11 threads: SIGNOFF OPEN, 27 checks passed and rtl open on its
+"tool:" row (record not compared, since ``--record`` wrote the figures). Setup at ss was
++0.299 ns, hold +0.374 / +0.144 / +0.061 ns in func and removal +0.026 ns (shift, ff,
+``rst_apb_n``), the clk_core port window 0.24 ns and the clk_pix window 0.29 ns at ss, and
+clock-pin slew 121 ps at tt.
+
+Of the 16 steps, 15 passed, among them the RTL match check (PASS, 25,537 of 25,537 points in
+244 s) and its planted fault. The own clock-tree check failed at ss: clk_core skew 0.614 ns
+(from 0.819), clk_pix 0.568 ns (from 0.677), and insertion 5.45 to 5.97 ns in every domain.
+The third trim round (commit 3f5cd98) followed from this result.
+
+Skew trim on the route, three rounds
+------------------------------------
+
+``make signoff THREADS=14`` on commit 3f5cd98, in a worktree whose build folder was copied
+from the run above. The stages trim3, eco4, antenna4 and final, the GDS and the views were
+built again (the layout step took 7 minutes), and the sign-off command ran in one piece in
+38 minutes at 12 threads. SIGNOFF OPEN: 27 checks passed, rtl open on its "tool:" row, and the
+figures went to runs/signoff.csv (``--record``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure
+   * - design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings
+     - pass
+     - 12 of 12 runs, throughput 996 per mille, latency 10 cycles; 98.3% lines, 95.7%
+       branches; mutants 90% and 90%; 85,114 synthesized cells
+   * - placement, macros, grid, routing, antenna, power, ir, drc, lvs, parasitics, corners
+     - pass
+     - 110,388 placed cells; 6.64 m of wire; 171.7 mW (39.6 mW clock); IR drop 0.57% (VDD)
+       and 0.63% (VSS); drc ended last, 37 minutes into the run
+   * - sdc, constrained, exceptions, slack
+     - pass
+     - setup +0.299 ns at ss; hold +0.381 / +0.144 / +0.061 ns at ss / tt / ff in both modes;
+       removal +0.026 ns (shift, ff, ``rst_apb_n``)
+   * - electrical
+     - pass
+     - no slew, capacitance or fanout miss at any corner in either mode
+   * - clocks
+     - pass
+     - clock-pin slew 121 ps at tt, no pin over; func port windows at ss 0.24 ns (clk_core),
+       0.29 ns (clk_pix), 0.11 ns or less in the others; shift window 0.35 ns against 1.2
+   * - goals
+     - pass
+     - die area 7.6789 mm2 against 7.6789; throughput and latency met
+   * - rtl
+     - open (pending, "tool:")
+     - 10,852 of 22,335 registers with the default draw, as before
+   * - lock, frozen, rebuilt, levels, faults, record
+     - not applicable
+     - no lock folder beside the project; nothing listed; figures recorded, not compared
+
+The own checks of the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan and scan targets, and the planted faults
+     - pass, 7 of 7 (utilization 50.2% of the L core at placement)
+   * - four-state reset and its planted fault
+     - pass
+   * - scan shift through all chains, and the planted fault
+     - pass, 8 chains of 2,796 to 2,797 flops
+   * - hold-buffer area, and the planted fault
+     - pass, 1.66% (2,046 buffers)
+   * - IR feed points, and the planted fault
+     - pass
+   * - RTL match (Yosys equivalence of the RTL and the synthesized netlist), and its fault
+     - pass, 25,537 of 25,537 points in 290 s; the fault case fails on the one register it
+       breaks
+   * - clock tree on the sign-off extraction
+     - fail at ss on insertion only: 5.45 to 5.97 ns in every domain (limit 3.5); skew
+       within 0.6 ns in every domain at every corner (clk_core 0.580 ns, clk_pix 0.571 ns at
+       ss)
+   * - clock-tree planted faults
+     - pass
+   * - hold report
+     - written (runs/hold.rst)
+
+Against the run of commit c13abc8, clk_core skew at ss fell from 0.819 to 0.580 ns and
+clk_pix from 0.677 to 0.571 ns, the clk_core port window from 0.30 to 0.24 ns and the clk_pix
+window from 0.39 to 0.29 ns. Setup moved from +0.304 to +0.299 ns and hold at ff from +0.059
+to +0.061 ns; the trim added 95 clock cells and no hold buffer.

@@ -17,23 +17,20 @@ green, met4 gold; the notch is hatched).
 
 The design is **not signed off**, and release 1.0 has not been made (see "Release" below).
 
-All figures in this section come from one `make signoff` run at 14 threads on commit c13abc8
+All figures in this section come from one `make signoff` run at 14 threads on commit 3f5cd98
 (RTL of commit 621bf37, unchanged since), recorded in runs/signoff.rst: the layout, the views,
-`signoff run signoff/ring_switch.toml` in one piece, and the own checks. The layout was built
-from an empty build folder in a fresh checkout, except for the synthesized netlist and the SRAM
-views, which were copied from the previous build with matching keys (each stage is keyed on
-the content of its inputs). The flow files that build the layout have not changed since commit
-10d5632.
+`signoff run signoff/ring_switch.toml` in one piece, and the own checks. The run's build folder
+was copied from the previous sign-off runs', and each stage is keyed on the content of its
+inputs. The skew-trim stages trim and trim2 were built for the run of commit d9ab4e5, and
+trim3, eco4, antenna4, final, the GDS and the views for this run. Every earlier stage, from the floorplan on, was built for the
+run of commit c13abc8 in a build folder that started empty except for the synthesized netlist
+and the SRAM views, and its inputs have not changed since.
 
-The sign-off command passed every check's items except rtl, a fault of the check that stands
-in signoff/pending with a reason that starts with "tool:". Its verdict was SIGNOFF FAIL with 24
-checks passed, because signoff/pending still listed clocks, electrical and the die-area goal,
-which now pass, and the command fails a pending row that covers nothing. Those rows were removed
-after the run, and `signoff run signoff/ring_switch.toml` alone on commit c7224c2, on the same
-layout and build, then gave SIGNOFF OPEN with 28 checks passed (the record check among them)
-and only rtl open. Of the 16 steps of `make signoff`, 12 passed; the other four were the sign-off
-command, the own clock-tree check (insertion delay at ss in every domain and skew at ss in
-clk_core and clk_pix) and the own RTL match check with its planted-fault case, which time out.
+The sign-off command gave SIGNOFF OPEN: 27 checks passed, and only rtl is open, a fault of the
+check that stands in signoff/pending with a reason that starts with "tool:". Of the 16 steps of
+`make signoff`, 15 passed, among them the own RTL match check that stands in for rtl. The one
+failure is the own clock-tree check, on insertion delay at ss in every domain. Skew is now
+within 0.6 ns in every domain at every corner.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -42,35 +39,34 @@ clk_core and clk_pix) and the own RTL match check with its planted-fault case, w
 | bench runs passing | 12 of 12 | 12 of 12 (19 of 19 items) | same |
 | coverage | 90% of lines and branches | 98.3% of lines, 95.7% of branches | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | sign-off `mutants` |
-| standard cells | about 37,000 (ceiling 74,000) | 85,114 synthesized, 110,263 placed | sign-off `size` |
-| setup, func, ss_100C_1v60 | met | +0.304 ns | sign-off `slack` |
-| hold, func | met at every corner | +0.375 / +0.144 / +0.059 ns at ss / tt / ff | sign-off `slack` |
-| hold, shift | met at every corner | +0.405 / +0.144 / +0.059 ns at ss / tt / ff | sign-off `slack` |
-| recovery and removal | met | removal +0.024 ns (shift, ff, `rst_apb_n`) | sign-off `slack` |
+| standard cells | about 37,000 (ceiling 74,000) | 85,114 synthesized, 110,388 placed | sign-off `size` |
+| setup, func, ss_100C_1v60 | met | +0.299 ns | sign-off `slack` |
+| hold, func | met at every corner | +0.381 / +0.144 / +0.061 ns at ss / tt / ff | sign-off `slack` |
+| hold, shift | met at every corner | +0.381 / +0.144 / +0.061 ns at ss / tt / ff | sign-off `slack` |
+| recovery and removal | met | removal +0.026 ns (shift, ff, `rst_apb_n`) | sign-off `slack` |
 | hold buffers | under 8% of cell area | 1.66% (2,046 buffers, 20,480 um2) | `make check-hold-buffers` |
 | clock-pin slew at tt | 150 ps | 121 ps, no pin over | sign-off `clocks` |
-| port-register window, func | 0.5 ns (pclk 0.6) | 0.30 ns clk_core, 0.39 ns clk_pix, at most 0.11 ns in the others (ss) | sign-off `clocks` |
+| port-register window, func | 0.5 ns (pclk 0.6) | 0.24 ns clk_core, 0.29 ns clk_pix, at most 0.11 ns in the others (ss) | sign-off `clocks` |
 | port-register window, shift | 1.2 ns | 0.35 ns | sign-off `clocks` |
-| clock skew | 0.6 ns | clk_core 0.82 / 0.47 / 0.28 ns, clk_pix 0.68 / 0.35 / 0.22 ns at ss / tt / ff (miss at ss); others at most 0.15 ns | `make check-clock-tree` on the sign-off extraction |
-| clock insertion | 3.5 ns | 5.5 to 6.0 ns at ss (miss), 3.1 to 3.4 ns at tt, 2.0 to 2.2 ns at ff | same |
-| electrical | no slew, capacitance or fanout miss | none; worst capacitance 81.39 fF against 81.49 at ss | sign-off `electrical` |
+| clock skew | 0.6 ns | clk_core 0.58 / 0.36 / 0.23 ns, clk_pix 0.57 / 0.29 / 0.18 ns at ss / tt / ff; others at most 0.16 ns | `make check-clock-tree` on the sign-off extraction |
+| clock insertion | 3.5 ns | 5.45 to 5.97 ns at ss (miss), 3.1 to 3.3 ns at tt, 2.0 to 2.2 ns at ff | same |
+| electrical | no slew, capacitance or fanout miss | none at any corner in either mode | sign-off `electrical` |
 | global-route overflow | none before detailed routing | 148 | global-route stage |
 | detailed-route violations | none | 0 after every route stage | route stages, sign-off `routing` |
 | antennas | none | 0 | sign-off `antenna` |
 | static IR drop | 3% per rail | 0.57% VDD, 0.63% VSS | sign-off `ir` |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
 | scan chains | 8, shift through each | 8 of 2,796 to 2,797 flops, pass | `make check-scan-shift` |
-| power | | 171.5 mW at tt on the bench workload | sign-off `power` |
+| power | | 171.7 mW at tt on the bench workload | sign-off `power` |
 | die area | freeze box, 7.679 mm2 | 7.679 mm2 (3,278.88 by 2,341.92 um) | sign-off `goals` |
 
 ## Release
 
 Release 1.0 is to rest on one `make signoff` run from a clean checkout of the release commit,
 with `signoff run signoff/ring_switch.toml --release` on it if that run gives SIGNOFF PASS.
-The run above gave SIGNOFF FAIL (three stale pending rows), and the sign-off command alone on
-the same layout with those rows removed gave SIGNOFF OPEN (rtl), so `--release` was not run,
-there is no release 1.0 and the design is not signed off. Every item in signoff/pending and under "Open" below stands against
-it.
+The run above gave SIGNOFF OPEN (rtl, on its "tool:" row), so `--release` was not run, there
+is no release 1.0 and the design is not signed off. Every item in signoff/pending and under
+"Open" below stands against it.
 
 ## RTL freeze
 
@@ -111,34 +107,47 @@ Closed:
   hand-off views (`make views`).
 - Own checks in `make signoff`, each rejecting a faulty input of its own: floorplan and scan
   targets, four-state reset simulation, scan shift through all chains, hold-buffer area,
-  insertion delay and skew per domain at three corners, IR feed points (the RTL match check
-  is the exception, see "Open"). The hold report
+  insertion delay and skew per domain at three corners, IR feed points, and the match of the
+  RTL and the synthesized netlist (Yosys equivalence, 25,537 of 25,537 points proved in
+  290 s on the run above). The hold report
   (`make hold-report`) gives hold per mode and corner and the hold buffers by stage.
 
 Also closed, on the run above: setup and hold in both modes at all three corners, electrical
 limits at every corner, clock-pin slew and the port-register windows in both modes, antennas,
 routing with no violation, DRC, LVS, static IR drop, crossings, and the die area on the
 RTL-freeze box. The clock-tree stage now cuts leaves wider than 200 um by location and puts the
-short domains' port-register leaves into their window (runs/clock_tree.rst), and repair works
-to 10% under the slew and capacitance limits after the tree and in the ECO rounds.
+short domains' port-register leaves into their window, three stages after routing trim the
+skew on a max-RC extraction (runs/clock_tree.rst), and repair works to 10% under the slew and
+capacitance limits after the tree and in the ECO rounds. Skew is within 0.6 ns in every domain
+at every corner on the sign-off extraction (clk_core 0.58 ns at ss, from 0.82 ns on the run of
+commit c13abc8).
 
 Open:
 - The sign-off rtl check gives a different verdict on the same inputs with another draw
-  (signoff/pending, reason "tool:"); signoff 1.6d repeats the 10,852 registers of the default
-  draw on this run's netlist. Our own stand-in (`make check-rtl-match`,
-  scripts/rtl_match.sh, Yosys equivalence of the RTL and the synthesized netlist) now cuts
-  registers by the names both sides share and sweeps arithmetic with ABC, but its proof does
-  not finish: it times out after 5 minutes, with 246 points left for induction in a longer
-  trial. Its planted fault requires the good netlist to pass first, so both steps fail.
-- Insertion delay: no domain meets 3.5 ns at the slow corner (5.5 to 6.0 ns on the sign-off
+  (signoff/pending, reason "tool:"). On the final netlist of commit c13abc8, signoff 1.6d gave
+  10,852 registers different with its default draw and passed 6 of 6 items with `--seed 2`,
+  and the run above repeats the default draw's result. Our own stand-in
+  (`make check-rtl-match`, scripts/rtl_match.sh) proves the synthesized netlist equal to the
+  RTL, register by register, and its planted fault fails on the one register it breaks. Its
+  induction has no reset base case (points are shown to stay equal once equal for four
+  cycles), it does not compare clock pins, and it judges the synthesized netlist, not the
+  final one; the sign-off equiv check covers the step from the synthesized to the final
+  netlist.
+- Insertion delay: no domain meets 3.5 ns at the slow corner (5.45 to 5.97 ns on the sign-off
   extraction), since the stages above the taps drive 300 to 900 um arms at 0.5 to 1.0 ns each
   and the far registers lie 3.7 mm from the clk_core pin (runs/clock_tree.rst). At tt and ff
-  every domain is under 3.5 ns.
-- Skew at ss on the extraction: clk_core 0.82 ns and clk_pix 0.68 ns against 0.6 (0.59 and
-  0.55 ns at the clock-tree stage on placement parasitics). At tt and ff every domain is within
-  0.5 ns.
-- No release has been made. With the shortened pending list the sign-off command gives SIGNOFF
-  OPEN on this layout (rtl), so `--release` cannot pass until the rtl check is settled.
+  every domain is under 3.5 ns. This is the one failing step of `make signoff`.
+- Skew margin: clk_core's 0.58 ns at ss leaves 0.02 ns, because each skew-trim round moves
+  sibling leaves by a few tens of picoseconds that the round itself cannot see.
+- The hold report (`make hold-report`) and the sign-off slack check disagree on two paths of
+  the run above: the report reads func hold at ff as +0.039 ns on a `scan_in[1]` path where
+  sign-off reads +0.061 ns elsewhere, and the shift-mode removal on `rst_apb_n` as +0.035 /
+  +0.019 ns at tt / ff against sign-off's +0.078 / +0.026 ns. On the run of commit d9ab4e5 the
+  report read that removal at ff as -0.014 ns. The cause has not been traced; both stay
+  non-negative at sign-off.
+- Global routing leaves 148 overflows before detailed routing, which routes clean.
+- No release has been made. The sign-off command gives SIGNOFF OPEN (rtl), so `--release`
+  cannot pass until the rtl check is settled.
 - Metal fill is left to the chip: the stream's layer map puts fill on the wrong layers.
 - The cell count is more than twice the estimate, because storage is in flops and the reorder
   depth is the planned 16.
