@@ -33,11 +33,22 @@ $(FLOW_BUILD)/views/key: FORCE
 $(VIEWS) &: $(FLOW_BUILD)/views/key
 	tclsh flow/macro_views.tcl $(FLOW_BUILD)/views $(SRAM_MACROS)
 
+# THREADS PER STAGE
+# A placement, routing or repair step repeats its result only at the thread count that it ran
+# with. Each layout stage therefore runs at the count that built the recorded layout, whatever
+# THREADS is; THREADS sets the sign-off command, the own checks and the views.
+STAGE_THREADS_8 := synth floorplan macros pins taps grid scan global place
+STAGE_THREADS_12 := cts shift groute droute eco antenna ties eco2 antenna2 eco3 antenna3 leaves
+STAGE_THREADS_7 := trim trim2 trim3 eco4 antenna4
+STAGE_THREADS_14 := final
+stage_threads = $(strip $(if $(filter $(1),$(STAGE_THREADS_8)),8,$(if $(filter $(1),$(STAGE_THREADS_12)),12,\
+  $(if $(filter $(1),$(STAGE_THREADS_7)),7,$(if $(filter $(1),$(STAGE_THREADS_14)),14,$(error no thread count for stage $(1)))))))
+
 # SYNTHESIS
 ORFS_WORK := $(CURDIR)/$(FLOW_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/$(DESIGN)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(ORFS_WORK) VIEWS_DIR=$(VIEWS_DIR) NUM_CORES=$(THREADS) \
+  WORK_HOME=$(ORFS_WORK) VIEWS_DIR=$(VIEWS_DIR) NUM_CORES=$(call stage_threads,synth) \
   RTL_FILES="$(abspath $(RTL_FILES))" RTL_INCLUDE_DIRS="$(abspath $(RTL_INCLUDE_DIRS))"
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(DESIGN).v
 SYNTH_ODB := $(FLOW_BUILD)/synth/$(DESIGN).odb
@@ -67,8 +78,8 @@ $(FLOW_BUILD)/$(1)/key: FORCE | $(2)
 	$$(call write_key,$(2) flow/$(1).tcl $(STAGE_COMMON) $(3))
 
 $(call stage_odb,$(1)): $(FLOW_BUILD)/$(1)/key | $(2)
-	FLOW_THREADS=$(THREADS) VIEWS_DIR=$(VIEWS_DIR) STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ STAGE_DIR=$(FLOW_BUILD)/$(1) \
-	  openroad -exit -no_init -threads $(THREADS) -log $(FLOW_BUILD)/$(1)/$(DESIGN).log flow/$(1).tcl \
+	FLOW_THREADS=$(call stage_threads,$(1)) VIEWS_DIR=$(VIEWS_DIR) STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ STAGE_DIR=$(FLOW_BUILD)/$(1) \
+	  openroad -exit -no_init -threads $(call stage_threads,$(1)) -log $(FLOW_BUILD)/$(1)/$(DESIGN).log flow/$(1).tcl \
 	  > $(FLOW_BUILD)/$(1)/output.log 2>&1 \
 	  || { mv -f $$@ $$@.failed 2>/dev/null; tail -n 20 $(FLOW_BUILD)/$(1)/output.log; exit 1; }
 	@! grep -E "WARNING STA-[0-9]+\] .* not found" $(FLOW_BUILD)/$(1)/$(DESIGN).log || { rm -f $$@; exit 1; }
