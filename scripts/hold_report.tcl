@@ -265,8 +265,6 @@ read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_
 foreach macro $sram_macros {
     read_liberty $views/$macro.lib
 }
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
 # PARASITICS
@@ -290,6 +288,14 @@ if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
         set parasitics "estimated from placement, no SPEF given[expr {$guided ? ", global route refused ([string trim $error])" : ""}]"
     }
 }
+
+# CONSTRAINTS
+# Read after the parasitics, as the sign-off command does: the port budgets take as reference
+# the register nearest the clock's mean arrival, which is chosen when the SDC is read. Read
+# before the parasitics, the choice was made on unloaded wires, and port paths read up to
+# 43 ps from the sign-off figures.
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
 
 # Worst path, violating endpoints and endpoint count of a list of path ends, worst first.
 proc summary {path_ends} {
