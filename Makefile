@@ -34,9 +34,9 @@ $(VIEWS) &: $(FLOW_BUILD)/views/key
 	tclsh flow/macro_views.tcl $(FLOW_BUILD)/views $(SRAM_MACROS)
 
 # THREADS PER STAGE
-# A placement, routing or repair step repeats its result only at the thread count that it ran
-# with. Each layout stage therefore runs at the count that built the recorded layout, whatever
-# THREADS is; THREADS sets the sign-off command, the own checks and the views.
+# A placement, routing or repair step is only known to repeat its result at the thread count
+# that it ran with. Each layout stage therefore runs at the count that built the recorded
+# layout, whatever THREADS is; THREADS sets the sign-off command, the own checks and the views.
 STAGE_THREADS_8 := synth floorplan macros pins taps grid scan global place
 STAGE_THREADS_12 := cts shift groute droute eco antenna ties eco2 antenna2 eco3 antenna3 leaves
 STAGE_THREADS_7 := trim trim2 trim3 eco4 antenna4

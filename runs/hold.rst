@@ -213,8 +213,8 @@ of that run.
 The sign-off command's slack check on the same database gives the same hold figures in func
 (+0.375, +0.144 and +0.059 ns) and in shift (+0.405, +0.144, +0.059 ns), and reads the
 shift-mode removal on ``rst_apb_n`` as +0.074 ns at tt and +0.024 ns at ff, where this report
-reads +0.038 and +0.019 ns. The report's own sessions were not compared with the command's in
-detail, so the smaller figures stand as the margin of that path.
+reads +0.038 and +0.019 ns. The difference came from the order in which the report read its
+constraints and parasitics, found and fixed later (see the run of commit 3f5cd98 below).
 
 SRAM-launched paths (read data into the 256 read-data registers) are estimates, since the
 SRAMs have a typical view only and the constraints derate their early delays to 0.65 at every
@@ -283,11 +283,63 @@ of that run.
 
 The sign-off command's slack check on the same database reads hold at +0.381, +0.144 and
 +0.061 ns in both modes, the shift-mode removal on ``rst_apb_n`` at +0.078 ns (tt) and
-+0.026 ns (ff). Its worst func path at ff is not the ``scan_in[1]`` path that the report
-lists. The two were not compared further, so the report's smaller figures stand as the margin
-of those paths. On the run of commit d9ab4e5, whose layout differs only by the last
-trim round's 16 delay cells, the report read the removal on ``rst_apb_n`` at ff as -0.014 ns
-(2 endpoints) while sign-off read +0.026 ns; that difference is open.
++0.026 ns (ff). On the run of commit d9ab4e5, whose layout differs only by the last trim
+round's 16 delay cells, the report had read the removal on ``rst_apb_n`` at ff as -0.014 ns
+(2 endpoints) while sign-off read +0.026 ns.
+
+The cause of both differences is the order in which the report's sessions read their inputs.
+The port budgets of the constraints take as reference the register nearest the clock's mean
+arrival (``at_mean_arrival``), and that register is chosen when the SDC is read. The report
+read the SDC before the parasitics, so the choice was made on unloaded wires and fell on
+another register than the sign-off command's, which reads the parasitics first. Only port
+paths (``scan_in[1]`` into a scan flop, ``rst_apb_n`` into its synchronizer) were affected.
+The report now reads the SDC after the parasitics (commit a987d4a). Run again on the same
+database and extraction (``make hold-report HOLD_SPEF_DIR=build/signoff/full/parasitics``
+with the script of commit a987d4a), it reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - worst hold slack (ns)
+     - violating endpoints
+     - worst endpoint (startpoint)
+   * - func
+     - ss_100C_1v60
+     - +0.374
+     - 0
+     - ``u_apb_regs.apb_rdata[27]$_DFFE_PN0P_/RESET_B`` (``u_reset_apb.stage2_q``, removal)
+   * - func
+     - tt_025C_1v80
+     - +0.144
+     - 0
+     - ``u_crossbar.u_lane_b.u_insertion.storage[1][34]$_DFFE_PP_/SCD``
+   * - func
+     - ff_n40C_1v95
+     - +0.061
+     - 0
+     - ``u_reorder.u_pipeline.late_b_q[80]$_DFFE_PP_/SCD``
+       (``u_cam3.u_packet_builder.gen_buffer[0].gen_word[3].stored[34]``)
+   * - shift
+     - ss_100C_1v60
+     - +0.359
+     - 0
+     - ``u_reset_pix.stage2_q$_DFF_PN0_/RESET_B`` (``rst_pix_n``, removal)
+   * - shift
+     - tt_025C_1v80
+     - +0.078
+     - 0
+     - ``u_reset_apb.stage2_q$_DFF_PN0_/RESET_B`` (``rst_apb_n``, removal)
+   * - shift
+     - ff_n40C_1v95
+     - +0.026
+     - 0
+     - same
+
+At ff and tt these are the sign-off command's figures. At ss the report's worst is a removal
+check (+0.374 and +0.359 ns), which the sign-off command reports apart from hold (its hold
+figure at ss is +0.381 ns). The SRAM paths and the hold-buffer table did not change.
 
 SRAM-launched paths (read data into the 256 read-data registers) are estimates, since the
 SRAMs have a typical view only and the constraints derate their early delays to 0.65 at every

@@ -110,7 +110,11 @@ Closed:
   insertion delay and skew per domain at three corners, IR feed points, and the match of the
   RTL and the synthesized netlist (Yosys equivalence, 25,537 of 25,537 points proved in
   290 s on the run above). The hold report
-  (`make hold-report`) gives hold per mode and corner and the hold buffers by stage.
+  (`make hold-report`) gives hold per mode and corner and the hold buffers by stage. It had
+  read two port paths up to 43 ps below the sign-off figures, because it read the constraints
+  before the parasitics and so chose another reference register for the port budgets; since
+  commit a987d4a it reads them in the sign-off command's order and gives the sign-off figures
+  at tt and ff on the database above (runs/hold.rst).
 
 Also closed, on the run above: setup and hold in both modes at all three corners, electrical
 limits at every corner, clock-pin slew and the port-register windows in both modes, antennas,
@@ -126,7 +130,8 @@ Open:
 - The sign-off rtl check gives a different verdict on the same inputs with another draw
   (signoff/pending, reason "tool:"). On the final netlist of commit c13abc8, signoff 1.6d gave
   10,852 registers different with its default draw and passed 6 of 6 items with `--seed 2`,
-  and the run above repeats the default draw's result. Our own stand-in
+  and the run above repeats the default draw's result. Both draws, run again alone on the
+  final netlist of commit 3f5cd98, gave the same two verdicts (291 s and 385 s). Our own stand-in
   (`make check-rtl-match`, scripts/rtl_match.sh) proves the synthesized netlist equal to the
   RTL, register by register, and its planted fault fails on the one register it breaks. Its
   induction has no reset base case (points are shown to stay equal once equal for four
@@ -139,12 +144,6 @@ Open:
   every domain is under 3.5 ns. This is the one failing step of `make signoff`.
 - Skew margin: clk_core's 0.58 ns at ss leaves 0.02 ns, because each skew-trim round moves
   sibling leaves by a few tens of picoseconds that the round itself cannot see.
-- The hold report (`make hold-report`) and the sign-off slack check disagree on two paths of
-  the run above: the report reads func hold at ff as +0.039 ns on a `scan_in[1]` path where
-  sign-off reads +0.061 ns elsewhere, and the shift-mode removal on `rst_apb_n` as +0.035 /
-  +0.019 ns at tt / ff against sign-off's +0.078 / +0.026 ns. On the run of commit d9ab4e5 the
-  report read that removal at ff as -0.014 ns. The cause has not been traced; both stay
-  non-negative at sign-off.
 - Global routing leaves 148 overflows before detailed routing, which routes clean.
 - No release has been made. The sign-off command gives SIGNOFF OPEN (rtl), so `--release`
   cannot pass until the rtl check is settled.
@@ -184,9 +183,14 @@ The function checks alone, without the layout:
 command in full with our own checks beside it, and then the own checks that read the sign-off
 extraction (scripts/signoff_steps.sh); it takes hours. Other
 targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds`,
-`make views`, `make hold-report`, `make model` (needs rumur). The flow stages and
-`make signoff` run 8 threads unless THREADS is set (`make place THREADS=4`); each stage is
-keyed on the content of its inputs and reruns only when they change. `build/` may be a link to
+`make views`, `make hold-report`, `make model` (needs rumur). Each layout stage runs at a
+fixed thread count, the one that built the recorded layout (8 for synthesis up to placement,
+12 from the clock tree to the leaf stage, 7 for the trim stages, eco4 and antenna4, 14 for the
+final stage), since a placement or routing step is only known to repeat its result at the
+same count.
+THREADS (8 unless set, `make signoff THREADS=14`) sets the sign-off command's jobs, the own
+checks and the views. Each stage is keyed on the content of its inputs and reruns only when
+they change. `build/` may be a link to
 a cache folder; every result is rebuilt from the committed files.
 
 Tools needed on the machine: the `signoff` command (the project's sign-off),
