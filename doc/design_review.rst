@@ -332,7 +332,8 @@ showed no fault.
        flow of 10d5632: every domain within 0.6 ns of skew at every corner,
        0.59 ns in clk_core at ss; insertion 5.5 to 6.1 ns at ss), and on the
        final database of the sign-off run of commit 3f5cd98 with its
-       extraction, after three rounds of skew trimming on the route: skew
+       extraction (rebuilt from an empty folder with the same figures by
+       the sign-off run of commit a987d4a), after three rounds of skew trimming on the route: skew
        at ss 0.58 ns in clk_core and 0.57 ns in clk_pix (0.82 and 0.68 ns
        before the trim), the other domains within 0.16 ns; every domain
        within 0.4 ns at tt and ff. Insertion 5.45 to 5.97 ns at ss stays
@@ -355,8 +356,8 @@ showed no fault.
      - minor
      - Leaves of at most 20 sinks within 100 um, driven by ``clkbuf_8`` or
        ``clkbuf_16``.
-     - Sign-off clocks on the routed database of commit 3f5cd98 (and of
-       c13abc8 before it): no pin over 150 ps at tt, worst 121 ps, after the tree stage cut the leaves
+     - Sign-off clocks on the routed database of commit a987d4a's clean
+       build (the layout of commit 3f5cd98; and of c13abc8 before it): no pin over 150 ps at tt, worst 121 ps, after the tree stage cut the leaves
        wider than 200 um into parts of 100 um (runs/clock_tree.rst). Closed.
    * - DR24
      - One tap per SRAM group reaches far macros through 1.4 mm of wire,
@@ -370,8 +371,8 @@ showed no fault.
        on clock to Q, more than the 10% floor; the affected margins are
        estimates.
      - Sign-off slack (hold at ff) and the hold report, SRAM-launched paths
-       listed apart (runs/hold.rst). On the final database of commit
-       3f5cd98: hold +0.061 ns at ff, SRAM-launched paths +6.230 ns at ff
+       listed apart (runs/hold.rst). On the final database of the clean
+       build of commit a987d4a: hold +0.061 ns at ff, SRAM-launched paths +6.230 ns at ff
        (estimates).
    * - DR25
      - The size was corrected to 0.855 mm2 of cells but the floorplan still
@@ -384,7 +385,7 @@ showed no fault.
        at placement); placed and synthesized counts are reported side by
        side.
      - Floorplan check in CI (7 of 7, the box among them). The sign-off
-       goal on ``die_area_um2`` is met on the runs of commits c13abc8 and
-       3f5cd98,
+       goal on ``die_area_um2`` is met on the runs of commits c13abc8,
+       3f5cd98 and a987d4a,
        7.6789 mm2 against 7.6789 mm2 (7.7316 on the run of commit 74d5cf6).
        Closed.

@@ -52,9 +52,9 @@ views carry the insertion delays. Port budgets count from the mean clock
 arrival at the port registers, so the chip's side of each interface must allow
 for that delay.
 
-We measured the insertion delay on the final database of the sign-off run of
-commit 3f5cd98, with that run's extraction at each corner (``make
-check-clock-tree``). The figures are the latest and mean late rising arrival
+The insertion delay was measured on the final database of the sign-off run of
+commit a987d4a (built from an empty folder; the same layout as the run of commit
+3f5cd98), with that run's extraction at each corner (``make check-clock-tree``). The figures are the latest and mean late rising arrival
 at the register and SRAM clock pins of each domain, in ns. Every domain misses
 3.5 ns at ss_100C_1v60. Every domain meets the skew target at every corner (at most
 0.58 ns, in clk_core at ss).
@@ -90,7 +90,7 @@ at the register and SRAM clock pins of each domain, in ns. Every domain misses
 
 The domain means lie within 0.29 ns of each other at ss and 0.13 ns at tt,
 which keeps the shift-mode port registers of all five domains within a 0.35 ns
-window around their common mean (sign-off ``clocks``, limit 1.2 ns, run of commit 3f5cd98).
+window around their common mean (sign-off ``clocks``, limit 1.2 ns, run of commit a987d4a).
 
 
 Resets
@@ -151,7 +151,7 @@ rails and vertical met4 straps 1.6 µm wide, one of each supply every
 met5. Nothing is drawn over the notch.
 
 The chip's met5 grid must run horizontal straps of both supplies across the
-block and via down to our met4 straps wherever they cross. We assume a met5
+block and via down to the block's met4 straps wherever they cross. The IR analysis assumes a met5
 strap of each supply every 200 µm, with VDD straps at 50 µm and VSS straps at
 150 µm above the die's south edge (plus multiples of 200 µm), and the block's
 static IR drop is computed with feed points at those crossings. The feed
@@ -162,7 +162,7 @@ The specification's limit of 3% static drop per rail covers the whole path
 from the chip's supply to our cells, because the drops of the two levels add.
 The block's own drop, from the feed points down, is measured by the sign-off
 run at the typical corner, with each SRAM at its Liberty power plus 4 mW. In
-the sign-off run of commit 3f5cd98 it was 0.57% on VDD (10.2 mV) and 0.63% on
+the sign-off run of commit a987d4a it was 0.57% on VDD (10.2 mV) and 0.63% on
 VSS (11.4 mV) at 171.7 mW, so the chip's met5 grid must keep its own drop to the
 feed points within 2.4% of the supply on each rail.
 
@@ -224,7 +224,7 @@ The block is not filled, and the chip adds fill over the whole die before its
 own density and DRC runs. OpenROAD's fill, streamed through the flow's layer
 map, landed on the drawing layers' datatype 28 rather than on the kit's fill
 layers, and the sign-off run then found the database's fill missing from the
-GDS. Our DRC runs on the unfilled layout.
+GDS. The sign-off DRC runs on the unfilled layout.
 
 
 Hand-off views

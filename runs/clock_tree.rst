@@ -711,3 +711,10 @@ and still misses 3.5 ns in every domain, for the reason under "Library first". T
 stages repeat about 40 lines of the leaf stage (legalizing only the new cells, rerouting the
 touched nets); sharing them would change the leaf stage's key and rebuild the layout from
 there, so it was left for the next layout.
+
+The ``make signoff`` run of commit a987d4a from an empty build folder (runs/signoff.rst,
+"Clean build, commit a987d4a") rebuilt this layout and gave the same table on its own
+extraction, to the picosecond: clk_core 5.843 / 3.282 / 2.131 ns of insertion and 0.580 /
+0.360 / 0.230 ns of skew at ss / tt / ff, clk_pix 0.571 / 0.290 / 0.175 ns of skew, and the
+same failure at ss on insertion in every domain.
+

@@ -358,3 +358,32 @@ From the report::
 The skew-trim stages and the fourth ECO round added no hold buffer, so the count is that of
 the run of commit c13abc8. Against the 8% budget the hold buffers take 1.66% of
 standard-cell area.
+
+Clean build of commit a987d4a
+-----------------------------
+
+The hold report of the ``make signoff`` run on commit a987d4a from an empty build folder
+(runs/signoff.rst, "Clean build, commit a987d4a"), made by
+``make hold-report HOLD_SPEF_DIR=build/signoff/full/parasitics`` as a step of that run with
+the report script of that commit (``scripts/hold_report.tcl``), is the same, line for line
+apart from the file names, as the one above with the fix: func +0.374 / +0.144 / +0.061 ns and
+shift +0.359 / +0.078 / +0.026 ns at ss / tt / ff, no violating endpoint, SRAM-launched paths
++5.800 / +6.052 / +6.230 ns (estimates), and 2,046 hold buffers (1.66% of standard-cell area,
+all of them binding at ff). The run's layout is that of commit 3f5cd98, rebuilt. From the
+report::
+
+    mode   corner          worst violating  worst endpoint (startpoint)
+    func   ss_100C_1v60    0.374         0  u_apb_regs.apb_rdata[27]$_DFFE_PN0P_/RESET_B (u_reset_apb.stage2_q$_DFF_PN0_/Q)
+    func   tt_025C_1v80    0.144         0  u_crossbar.u_lane_b.u_insertion.storage[1][34]$_DFFE_PP_/SCD (...)
+    func   ff_n40C_1v95    0.061         0  u_reorder.u_pipeline.late_b_q[80]$_DFFE_PP_/SCD (...)
+    shift  ss_100C_1v60    0.359         0  u_reset_pix.stage2_q$_DFF_PN0_/RESET_B (rst_pix_n)
+    shift  tt_025C_1v80    0.078         0  u_reset_apb.stage2_q$_DFF_PN0_/RESET_B (rst_apb_n)
+    shift  ff_n40C_1v95    0.026         0  u_reset_apb.stage2_q$_DFF_PN0_/RESET_B (rst_apb_n)
+
+    Hold buffers: 2046, 20480 um2 of 1231101 um2 standard-cell area (1.66%, budget 8%).
+    stage    repair      binding              buffers  area_um2  share_%
+    cts      func        func/ff_n40C_1v95       2042     20440     1.66
+    eco      func        func/ff_n40C_1v95          1        10     0.00
+    shift    shift       shift/ff_n40C_1v95         3        30     0.00
+    all      -           all                     2046     20480     1.66
+

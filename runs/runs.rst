@@ -240,3 +240,14 @@ otherwise, and the scan controls free.
      - 0 after every trim and ECO route stage
      - 1,231,101 standard-cell (hold-buffer check)
      - signoff.rst, hold.rst, clock_tree.rst
+   * - clean build from an empty folder, sign-off run
+     - commit 621bf37 RTL, flow of commit 3f5cd98, stage threads pinned
+     - sign-off (``make signoff`` on commit a987d4a, 4 h 23 min)
+     - +0.299 at sign-off
+     - 0
+     - +0.061 at sign-off (removal +0.026); 2,046 hold buffers (1.66%)
+     - 148 (same global route as the run of 3f5cd98)
+     - 0 after every route stage
+     - 1,231,101 standard-cell (hold-buffer check)
+     - signoff.rst, hold.rst, clock_tree.rst
+

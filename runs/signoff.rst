@@ -446,3 +446,119 @@ Against the run of commit c13abc8, clk_core skew at ss fell from 0.819 to 0.580 
 clk_pix from 0.677 to 0.571 ns, the clk_core port window from 0.30 to 0.24 ns and the clk_pix
 window from 0.39 to 0.29 ns. Setup moved from +0.304 to +0.299 ns and hold at ff from +0.059
 to +0.061 ns; the trim added 95 clock cells and no hold buffer.
+
+Clean build, commit a987d4a
+---------------------------
+
+``make signoff THREADS=14`` on commit a987d4a, in a fresh worktree whose build folder started
+empty: synthesis, the SRAM views, every layout stage, the GDS and the hand-off views, then
+``signoff run signoff/ring_switch.toml`` in one piece and the own checks, as
+scripts/signoff_steps.sh runs them. From this commit on, each layout stage runs at the thread
+count that built the layout of the run of commit 3f5cd98 (8 up to placement, 12 from the
+tree to the leaf stage, 7 for the trim stages, eco4 and antenna4, 14 for the final stage);
+the flow files are those of commit 3f5cd98, and the hold report reads its constraints after
+the parasitics (runs/hold.rst).
+
+The whole run took 4 h 23 min (263 min of wall time): the layout step 3 h 34 min (12,869 s),
+the sign-off command 42 minutes (2,541 s at 12 jobs, drc last), and the own checks beside and
+after it. Apart from this run the machine ran only short single-thread jobs. Each stage's
+database was compared with the one that the run of commit 3f5cd98 used, by SHA-256 of the
+.odb file and, where that differed, of a DEF written from each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stages
+     - minutes in this run
+     - compared with the run of commit 3f5cd98
+   * - synthesis (netlist and database), floorplan, macros, pins, taps, grid, scan
+     - 2
+     - identical .odb (and netlist)
+   * - global, place
+     - 25, 2
+     - identical .odb
+   * - cts, shift, groute, droute
+     - 9, 1, 6, 23
+     - identical .odb
+   * - eco, antenna, ties, eco2, antenna2, eco3, antenna3, leaves
+     - 12, 34, 13 (ties and eco2), 7, 8, 6, 8
+     - identical .odb
+   * - trim, trim2, trim3, eco4, antenna4, final
+     - 11, 10, 10, 10, 9, 1
+     - .odb files differ in their bytes; the DEFs written from trim, trim3 and final are
+       identical, and so are the logs apart from run times and folder names
+   * - GDS, hand-off views
+     - 1, 6
+     - netlist and abstract LEF identical; the GDS files differ in their bytes, and KLayout's
+       LayoutDiff finds their content identical (it finds the GDS of commit c13abc8's
+       layout different, as it should)
+
+Results
+~~~~~~~
+
+The sign-off command gave SIGNOFF OPEN: 27 checks passed, and rtl is open on its "tool:" row
+(10,852 of 22,335 registers different with the default draw, as before). Its report
+(build/signoff/full/report.json) holds the same verdicts, items and figures as that of the run
+of commit 3f5cd98, apart from the bench's simulation time and the hashes of the two final
+files above, and ``--record`` wrote a runs/signoff.csv identical to the committed one. So
+every figure of the table under "Skew trim on the route, three rounds" stands for this run
+too: setup +0.299 ns at ss, hold +0.381 / +0.144 / +0.061 ns at ss / tt / ff in both modes,
+removal +0.026 ns (shift, ff, ``rst_apb_n``), clock-pin slew 121 ps at tt, func port windows
+at ss 0.24 ns (clk_core) and 0.29 ns (clk_pix), shift window 0.35 ns, no electrical miss,
+110,388 placed cells, 6.64 m of wire, 171.7 mW, IR drop 0.57% (VDD) and 0.63% (VSS), die
+area 7.6789 mm2, antenna, routing, drc and lvs clean.
+
+The own checks, 16 steps in all (scripts/signoff_steps.sh), 15 passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - seconds
+   * - layout (``make views``)
+     - pass
+     - 12,869
+   * - floorplan and scan targets; planted faults
+     - pass; pass
+     - 30; 39
+   * - four-state reset (with its planted fault)
+     - pass
+     - 2
+   * - scan shift through all chains; planted fault
+     - pass, 8 chains of 2,796 to 2,797 flops; pass
+     - 137; 146
+   * - hold-buffer area; planted fault
+     - pass, 1.66% (2,046 buffers); pass
+     - 117; 113
+   * - IR feed points; planted fault
+     - pass; pass
+     - 3; 15
+   * - RTL match; planted fault
+     - pass, 25,537 of 25,537 points; pass
+     - 272; 539
+   * - sign-off command
+     - SIGNOFF OPEN (rtl)
+     - 2,541
+   * - clock tree on the sign-off extraction
+     - fail at ss on insertion only (5.45 to 5.97 ns, limit 3.5), skew within 0.6 ns in
+       every domain at every corner (clk_core 0.580 ns, clk_pix 0.571 ns at ss); the same
+       table as in runs/clock_tree.rst
+     - 51
+   * - clock-tree planted faults
+     - pass
+     - 212
+   * - hold report
+     - written (runs/hold.rst): func +0.374 / +0.144 / +0.061 ns, shift +0.359 / +0.078 /
+       +0.026 ns at ss / tt / ff, the worst at ss being removal checks; SRAM-launched paths
+       +5.800 / +6.052 / +6.230 ns (estimates)
+     - 113
+
+The step counted as failed is ``make signoff``'s own clock-tree check, on insertion delay at
+ss (runs/clock_tree.rst, "Library first"). The layout picture (runs/layout.png) is this run's
+``build/flow/final/ring_switch.png``, byte for byte the committed one.
+
+The runs of commits c13abc8, d9ab4e5 and 3f5cd98 built on keyed stages of earlier runs, made
+at mixed thread counts (that of c13abc8 on all but the synthesized netlist and the SRAM
+views). This run started from an empty folder and shows that a fresh checkout of commit
+a987d4a rebuilds the same layout and gives the same sign-off result.

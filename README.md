@@ -17,14 +17,15 @@ green, met4 gold; the notch is hatched).
 
 The design is **not signed off**, and release 1.0 has not been made (see "Release" below).
 
-All figures in this section come from one `make signoff` run at 14 threads on commit 3f5cd98
-(RTL of commit 621bf37, unchanged since), recorded in runs/signoff.rst: the layout, the views,
-`signoff run signoff/ring_switch.toml` in one piece, and the own checks. The run's build folder
-was copied from the previous sign-off runs', and each stage is keyed on the content of its
-inputs. The skew-trim stages trim and trim2 were built for the run of commit d9ab4e5, and
-trim3, eco4, antenna4, final, the GDS and the views for this run. Every earlier stage, from the floorplan on, was built for the
-run of commit c13abc8 in a build folder that started empty except for the synthesized netlist
-and the SRAM views, and its inputs have not changed since.
+All figures in this section come from one `make signoff THREADS=14` run on commit a987d4a
+(RTL of commit 621bf37, unchanged since), in a fresh checkout whose build folder started
+empty, recorded in runs/signoff.rst under "Clean build, commit a987d4a": synthesis, every
+layout stage, the GDS and the views, `signoff run signoff/ring_switch.toml` in one piece,
+and the own checks, in 4 h 23 min. Its layout is that of the earlier run of commit 3f5cd98,
+which had been built on keyed stages of older runs: the same .odb files up to the leaf stage,
+the same DEF from the trim stages to the final one, the same GDS content, netlist and
+abstract, and the same sign-off report. Commits after a987d4a change only documents, a
+Makefile comment and the wording of signoff/pending.
 
 The sign-off command gave SIGNOFF OPEN: 27 checks passed, and only rtl is open, a fault of the
 check that stands in signoff/pending with a reason that starts with "tool:". Of the 16 steps of
@@ -44,6 +45,7 @@ within 0.6 ns in every domain at every corner.
 | hold, func | met at every corner | +0.381 / +0.144 / +0.061 ns at ss / tt / ff | sign-off `slack` |
 | hold, shift | met at every corner | +0.381 / +0.144 / +0.061 ns at ss / tt / ff | sign-off `slack` |
 | recovery and removal | met | removal +0.026 ns (shift, ff, `rst_apb_n`) | sign-off `slack` |
+| hold and removal, per mode | met at every corner | func +0.374 / +0.144 / +0.061 ns, shift +0.359 / +0.078 / +0.026 ns at ss / tt / ff, removal included | `make hold-report` on the sign-off extraction (runs/hold.rst) |
 | hold buffers | under 8% of cell area | 1.66% (2,046 buffers, 20,480 um2) | `make check-hold-buffers` |
 | clock-pin slew at tt | 150 ps | 121 ps, no pin over | sign-off `clocks` |
 | port-register window, func | 0.5 ns (pclk 0.6) | 0.24 ns clk_core, 0.29 ns clk_pix, at most 0.11 ns in the others (ss) | sign-off `clocks` |
@@ -62,11 +64,14 @@ within 0.6 ns in every domain at every corner.
 
 ## Release
 
-Release 1.0 is to rest on one `make signoff` run from a clean checkout of the release commit,
-with `signoff run signoff/ring_switch.toml --release` on it if that run gives SIGNOFF PASS.
-The run above gave SIGNOFF OPEN (rtl, on its "tool:" row), so `--release` was not run, there
-is no release 1.0 and the design is not signed off. Every item in signoff/pending and under
-"Open" below stands against it.
+Release 1.0 rests on one `make signoff` run from a clean checkout of the release commit, with
+`signoff run signoff/ring_switch.toml --release` on it if that run gives SIGNOFF PASS. The
+candidate is commit a987d4a, and its run is the one above: a fresh checkout, an empty build
+folder, `make signoff THREADS=14`, 4 h 23 min. Its verdict is SIGNOFF OPEN, with 27 checks
+passed and rtl open on its "tool:" row (signoff/pending), and 15 of the 16 steps of
+`make signoff` passed; the own clock-tree check failed on insertion delay at ss. So
+`--release` was not run and **1.0 is not signed off**: no release has been made. Every item in
+signoff/pending and under "Open" below stands against it.
 
 ## RTL freeze
 
@@ -109,12 +114,16 @@ Closed:
   targets, four-state reset simulation, scan shift through all chains, hold-buffer area,
   insertion delay and skew per domain at three corners, IR feed points, and the match of the
   RTL and the synthesized netlist (Yosys equivalence, 25,537 of 25,537 points proved in
-  290 s on the run above). The hold report
+  272 s on the run above). The hold report
   (`make hold-report`) gives hold per mode and corner and the hold buffers by stage. It had
   read two port paths up to 43 ps below the sign-off figures, because it read the constraints
   before the parasitics and so chose another reference register for the port budgets; since
   commit a987d4a it reads them in the sign-off command's order and gives the sign-off figures
   at tt and ff on the database above (runs/hold.rst).
+
+- `make signoff` from a fresh checkout with an empty build folder, end to end in one piece
+  (4 h 23 min). Each layout stage runs at a fixed thread count, so that the run rebuilt the
+  recorded layout.
 
 Also closed, on the run above: setup and hold in both modes at all three corners, electrical
 limits at every corner, clock-pin slew and the port-register windows in both modes, antennas,
@@ -144,7 +153,13 @@ Open:
   every domain is under 3.5 ns. This is the one failing step of `make signoff`.
 - Skew margin: clk_core's 0.58 ns at ss leaves 0.02 ns, because each skew-trim round moves
   sibling leaves by a few tens of picoseconds that the round itself cannot see.
-- Global routing leaves 148 overflows before detailed routing, which routes clean.
+- Global routing leaves 148 overflows before detailed routing, which routes clean. The
+  congestion report of the global-route stage lists 75 gcells. 62 of them lie in the one gcell
+  row from 483.0 to 489.9 um along the top edge of the data_a SRAM row (x 1,800 to 2,950 um),
+  each holding one net from an SRAM input buffer to its pin, with no vertical capacity left;
+  the pins there run from 482.74 to 483.80 um, across the gcell boundary. The same pins of
+  the data_b row show none. The cause was not traced further, and the layout was not changed
+  for it.
 - No release has been made. The sign-off command gives SIGNOFF OPEN (rtl), so `--release`
   cannot pass until the rtl check is settled.
 - Metal fill is left to the chip: the stream's layer map puts fill on the wrong layers.
@@ -181,7 +196,8 @@ The function checks alone, without the layout:
 
 `make signoff` builds the layout and its views from a clean checkout, runs the sign-off
 command in full with our own checks beside it, and then the own checks that read the sign-off
-extraction (scripts/signoff_steps.sh); it takes hours. Other
+extraction (scripts/signoff_steps.sh). From an empty build folder it took 4 h 23 min at
+THREADS=14 on this machine (commit a987d4a), 3 h 34 min of it the layout. Other
 targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds`,
 `make views`, `make hold-report`, `make model` (needs rumur). Each layout stage runs at a
 fixed thread count, the one that built the recorded layout (8 for synthesis up to placement,
