@@ -167,8 +167,10 @@ Open:
   depth is the planned 16.
 - CI runs its steps in three lanes. `.ci/run` on a fresh clone of commit a80e502 took 29
   minutes (1,767 s), the CI run of commit f54568d 33 minutes (1,973 s), that of commit
-  e50a702 39 minutes (2,322 s), and `make ci` on a fresh clone of commit a37ef64 with no other
-  load 30 minutes (1,829 s, 6 of 6 steps passed). The flow lane is
+  e50a702 39 minutes (2,322 s), `make ci` on a fresh clone of commit a37ef64 with no other
+  load 30 minutes (1,829 s, 6 of 6 steps passed), and `make ci` on a fresh clone of commit
+  9a8e350 with an empty HOME 32 minutes (1,948 s, 6 of 6; flow lane 1,846 s, function checks
+  363 s, early run 102 s). The flow lane is
   the limit (28 minutes on a80e502, most of it the routability-driven global placement at
   eight threads); the function checks take 5 to 8 minutes beside it. The 20-minute aim is not
   met.
