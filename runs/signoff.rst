@@ -461,7 +461,8 @@ the parasitics (runs/hold.rst).
 
 The whole run took 4 h 23 min (263 min of wall time): the layout step 3 h 34 min (12,869 s),
 the sign-off command 42 minutes (2,541 s at 12 jobs, drc last), and the own checks beside and
-after it. Apart from this run the machine ran only short single-thread jobs. Each stage's
+after it. Beside it the machine ran only short jobs of one to three threads (the sign-off rtl
+check alone, a hold report, DEF and GDS comparisons). Each stage's
 database was compared with the one that the run of commit 3f5cd98 used, by SHA-256 of the
 .odb file and, where that differed, of a DEF written from each:
 
