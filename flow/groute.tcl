@@ -13,12 +13,19 @@ set_global_routing_layer_adjustment met3 0.2
 set_global_routing_layer_adjustment met4 0.15
 
 # GLOBAL ROUTE
-# The first run left 204 overflows, each of one track, all in the gcells along the top edge
-# of the south data SRAMs, where their pins are. More iterations did not remove them, so the
-# route goes on with them and the detailed router clears them.
-pin_access
-global_route -congestion_iterations 10 -congestion_report_file $::env(STAGE_DIR)/congestion.rpt \
-    -allow_congestion -verbose
+# No pin access analysis ahead of the route. A macro pin has no preferred access point, so the
+# global router takes every access point that the analysis gives it and uses the gcell that most
+# of them fall in. The south data SRAMs' top pins (met4, 1.06 um deep, across the gcell
+# boundary 0.8 um under the macro's edge) drew most of theirs in the gcell inside the macro,
+# whose met4 edge to the channel has no capacity: 64 of the 75 congested gcells of the route
+# of commit a987d4a (148 overflows). Without the analysis the router takes each pin's middle,
+# in the channel's gcell, and that row is clear (74 overflows left, in 10 gcells at macro
+# corners). Those are one-track overflows that rip-up clears in 12 extra iterations, where the
+# stock limit is 10 (runs/routing.rst, "Access points of the data SRAMs' pins"). The detailed
+# router runs its own pin access. Without -allow_congestion the stage stops on any overflow
+# that is left, so detailed routing starts only from a route with none.
+global_route -congestion_iterations 50 -congestion_report_file $::env(STAGE_DIR)/congestion.rpt \
+    -verbose
 
 # TIMING ON THE FIRST ROUTE
 estimate_parasitics -global_routing
@@ -38,8 +45,8 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_hold 0.1
 detailed_placement
-global_route -end_incremental -congestion_iterations 10 \
-    -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt -allow_congestion
+global_route -end_incremental -congestion_iterations 50 \
+    -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
 
 # ANTENNAS
 # Antennas are repaired after detailed routing. Here the reroute of 6,062 nets with diodes had
