@@ -1,7 +1,10 @@
 # Detailed route in a session of its own, which writes the stage's database. In a later session
 # some untouched pins find no access point beside their existing wires (DRT-1231), and a session
 # that has failed so keeps the partial route. So this session keeps the unrouted database, takes
-# the wires off the nets of the failing pins and starts a new routing session.
+# the wires off the nets of the failing pins and starts a new routing session. A net that the
+# router leaves broken (DRT-0206, "checkConnectivity break": on the layout of commit 657ce04 the
+# feed of a clk_core tap buffer, open after the third iteration of the antenna stage's route)
+# gets the same treatment.
 proc route_detailed {output drc_report} {
     set block [ord::get_db_block]
     set input $::env(STAGE_DIR)/unrouted.odb
@@ -26,7 +29,8 @@ proc route_detailed {output drc_report} {
             return
         }
         set pins [regexp -all -inline -- {Pin (\S+) does not have access point} $text]
-        if {![llength $pins]} {
+        set broken [regexp -all -inline -- {checkConnectivity break, net (\S+)} $text]
+        if {![llength $pins] && ![llength $broken]} {
             error "detailed route failed: [lrange [split [string trim $text] \n] end-5 end]"
         }
         foreach {- pin} $pins {
@@ -38,6 +42,16 @@ proc route_detailed {output drc_report} {
                 puts "attempt $attempt: $pin has no access point, wires of [$net getName] removed"
             }
         }
+        foreach {- name} $broken {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "detailed route left net $name broken, and the database has no such net"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts "attempt $attempt: the router left $name broken, its wires removed"
+        }
     }
-    error "detailed route failed four times on pins without access points"
+    error "detailed route failed four times on pins without access points or broken nets"
 }
