@@ -314,3 +314,82 @@ but found 52 slew and 4 capacitance misses, all behind four ``wire`` buffers tha
 round creates have no parasitics until the next extraction, so eco2 saw those wires only by
 the wire-load fallback (EST-0027). The third round, on the extraction of the second, found the
 10 slew misses and mended them with 4 resizes and 2 buffers.
+
+Access points of the data SRAMs' pins
+--------------------------------------
+
+Every global route since the first left one-track overflows along the top edge of the south
+data SRAMs, and more iterations did not clear them (204 after 100). On the clean build of
+commit a987d4a the route left 148, and 64 of its 75 congested gcells lay in the gcell row
+483.0 to 489.9 um, x 1,800 to 2,950 um, each with one net of an SRAM input buffer and
+``capacity:0 usage:1`` on a vertical edge. The same pins of the north data SRAMs, same
+master, same orientation and the same offset of their top edge to the gcell grid (0.8 um
+above a multiple of 6.9 um), showed none.
+
+What the tools gave:
+
+- Each such pin (``din0``, ``addr0``, ``wmask0``; met4, 482.74 to 483.80 um after the MX
+  mirror) crosses the gcell boundary at 483.0 um. Its input buffer stands 8.5 um above the
+  macro, in the channel's gcell.
+- The guide of ``sram_input_207_net34966`` (data_a_low ``din0``) ran on met4 from the gcell
+  476.1 to 483.0 um, inside the macro, up to the buffer's gcell; the guide of the matching
+  data_b_low net started at the channel's gcell. The global router had placed the first pin
+  inside the macro, where the macro blocks met4 and the edge to the channel has no capacity,
+  so each such net overflows by one.
+- The stage ran ``pin_access`` before ``global_route``. The global router (OpenROAD 26Q2,
+  ``GlobalRouter::findPinAccessPointPositions``) takes no preferred access point for a macro
+  pin, but every access point that the analysis found, and gives the pin the gcell that most
+  of them fall in. Without access points it takes the middle of the pin's shape (483.27 um),
+  in the channel's gcell. Which gcell wins the vote follows the phase of the macro against
+  the routing tracks, which differs between the two rows (their origins lie 483 um apart, not
+  a multiple of the 0.68 um met3 pitch); the access points themselves were not listed (the
+  Python binding returns the map as an opaque object).
+
+Trials on the shift stage's database of that build, first global route only (no repair),
+layer adjustments as in the stage, four threads (three for the last):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin access analysis
+     - congestion iterations
+     - overflow (congested gcells)
+     - worst setup slack, global-route parasitics (ns)
+   * - yes (the stage as it was)
+     - 10
+     - 148 (75), 64 of them on the south SRAMs' top edge
+     - -0.109
+   * - no
+     - 10
+     - 74 (10): none on that edge; three SRAM-corner gcells of data_b_low and the
+       descriptor SRAM, three policer ``dout1[0]`` pins at the north edge, and two more
+     - +0.047
+   * - no
+     - 50
+     - 0, after 12 extra iterations
+     - +0.106
+   * - yes
+     - 50
+     - 149 (46), all on the south SRAMs' top edge; all 50 iterations run, global
+       route 7 min 36 s
+     - -1.396 (TNS -10.6): the rip-up detoured other nets
+
+The stage now routes without the analysis, with up to 50 iterations, and without
+``-allow_congestion`` on either of its routes, so it stops if any overflow is left (commit
+657ce04). The detailed router runs its own pin access. Run at the pinned 12 threads from the
+same shift database, in the ``make signoff`` run of commit 657ce04 (its build folder seeded
+with the stages up to shift of the clean build of commit a987d4a, whose keys it leaves
+unchanged), the first route ended with no overflow after 12 extra iterations and +0.106 ns
+(TNS 0, hold +0.027 ns at ff), and the route after the stage's repair (2 resized cells, no
+setup or hold repair on placement parasitics) with none. The detailed route of that database
+ended with no violation after 6 iterations in 23 minutes (8 on the route of commit a987d4a).
+
+The same run stopped in the antenna stage, 14 minutes in. An own check of that run that reads
+the final database (``make check-hold-buffers-bad``) started the stage again and overwrote its
+log, so the first failure's message is lost; the second attempt, on the same inputs at the
+same thread count, stopped after 15 minutes: after the diodes went in, the detailed route's
+third iteration left one net open, the feed of the clk_core tap buffer ``clk_core_tap_14``
+(``[ERROR DRT-0206] checkConnectivity error``, ``1 pin not visited``).
+The route's wrapper (flow/route.tcl) already took the wires off a net whose pin had no access
+point and routed again in a new session; since commit 93ddaa1 it does the same for a net that
+the router leaves broken. The run went on from the eco stage, whose key that change touches.

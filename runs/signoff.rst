@@ -563,3 +563,65 @@ The runs of commits c13abc8, d9ab4e5 and 3f5cd98 built on keyed stages of earlie
 at mixed thread counts (that of c13abc8 on all but the synthesized netlist and the SRAM
 views). This run started from an empty folder and shows that a fresh checkout of commit
 a987d4a rebuilds the same layout and gives the same sign-off result.
+
+The rtl check and the synthesized netlist
+-----------------------------------------
+
+The rtl check's "tool:" row (signoff/pending) rests on verdicts that change with the draw on
+the final netlist. To see whether a layout stage has a part in it, the check was run alone
+(``signoff run signoff/ring_switch.toml --only rtl --out DIR [--seed N]``, signoff 1.6d, one
+or two jobs) on netlists read into a database with the kit's LEFs and the SRAM views, without
+placement, in a scratch copy of the project whose configuration named that database under
+``[files] odb`` (the copy is not committed). Three netlists of the current RTL:
+
+- the flow's synthesized netlist from the clean build of commit a987d4a
+  (``build/flow/synth/ring_switch.v``, ORFS synthesis with flow/config.mk);
+- a netlist from a plain Yosys script: ``read_slang``, ``proc``, ``flatten``,
+  ``chformal -remove``, ``synth -flatten``, ``splitnets``, ``rename -wire t:*DFF*``,
+  ``dfflibmap`` and ``abc`` on the tt_025C_1v80 Liberty without scan flops, ``setundef -zero``,
+  ``splitnets``, ``opt_clean -purge``, ``hilomap`` (22,359 flops);
+- the same script with ``keep`` set on every flop before ``synth``, so that equal flops are
+  not merged (22,455 flops).
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - draw
+     - verdict (registers item)
+     - seconds
+   * - flow synthesis
+     - default
+     - open: 10,852 of 22,335 registers differ
+     - 319
+   * - flow synthesis
+     - ``--seed 2``
+     - pass: 22,450 of 22,450 proved
+     - 438
+   * - flow synthesis
+     - ``--seed 3``, ``4``, ``5``
+     - open: 10,928 of 22,336; 10,940 of 22,328; 10,942 of 22,329 differ
+     - 301, 269, 291
+   * - plain script
+     - default, ``--seed 2``, ``4``, ``5``
+     - pass: 22,486 of 22,486 proved, each time
+     - 135, 150, 144, 140
+   * - plain script, no merging
+     - default, ``--seed 3``
+     - pass: 22,495 of 22,495 proved, each time
+     - 133, 112
+
+The flow's synthesized netlist fails exactly as the final netlists of commits c13abc8,
+3f5cd98 and a987d4a do (the same 10,852 registers with the default draw, the same 140
+registers of the netlist without a partner, ``u_cam0.u_packet_builder.channel[0]`` to ``[3]``
+among them), so no layout stage causes the failure: it comes with the synthesized netlist. The
+check's help says that proofs are quicker and clearer when flops keep their names
+(``splitnets; rename -wire t:*DFF*`` before ``dfflibmap``), and both netlists of the plain
+script, which do that, were proved with every draw tried. The ORFS script calls
+``renames -wire`` at that point; its log shows no rename pass.
+
+What this does not show: the plain script maps with ABC's default script at the typical
+corner, and neither its area nor its timing was measured; how the flow's synthesis would take
+the rename (a project synthesis script in place of ORFS's, or a step inside it) is not tried.
+Since the synthesized netlist feeds every stage, adopting either needs a new layout from
+synthesis and a new sign-off run. The row stays until then, with this evidence in its reason.
