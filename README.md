@@ -24,8 +24,12 @@ layout stage, the GDS and the views, `signoff run signoff/ring_switch.toml` in o
 and the own checks, in 4 h 23 min. Its layout is that of the earlier run of commit 3f5cd98,
 which had been built on keyed stages of older runs: the same .odb files up to the leaf stage,
 the same DEF from the trim stages to the final one, the same GDS content, netlist and
-abstract, and the same sign-off report. Commits after a987d4a change only documents, a
-Makefile comment and the wording of signoff/pending.
+abstract, and the same sign-off report. Commits after a987d4a change documents, a Makefile
+comment and the wording of signoff/pending, and two flow files whose stages have not yet been
+through a whole sign-off run: the global-route stage (commit 657ce04, no pin access analysis
+before the route and no overflow allowed) and the detailed-route wrapper (commit 93ddaa1,
+recovery from a net that the router leaves broken); see runs/routing.rst, "Access points of
+the data SRAMs' pins".
 
 The sign-off command gave SIGNOFF OPEN: 27 checks passed, and only rtl is open, a fault of the
 check that stands in signoff/pending with a reason that starts with "tool:". Of the 16 steps of
@@ -153,13 +157,12 @@ Open:
   every domain is under 3.5 ns. This is the one failing step of `make signoff`.
 - Skew margin: clk_core's 0.58 ns at ss leaves 0.02 ns, because each skew-trim round moves
   sibling leaves by a few tens of picoseconds that the round itself cannot see.
-- Global routing leaves 148 overflows before detailed routing, which routes clean. The
-  congestion report of the global-route stage lists 75 gcells. 62 of them lie in the one gcell
-  row from 483.0 to 489.9 um along the top edge of the data_a SRAM row (x 1,800 to 2,950 um),
-  each holding one net from an SRAM input buffer to its pin, with no vertical capacity left;
-  the pins there run from 482.74 to 483.80 um, across the gcell boundary. The same pins of
-  the data_b row show none. The cause was not traced further, and the layout was not changed
-  for it.
+- Global routing leaves 148 overflows before detailed routing on the layout of the run
+  above, which routes clean. The cause is found (runs/routing.rst, "Access points of the data
+  SRAMs' pins"): the pin access analysis that ran before the route made the global router put
+  the south data SRAMs' top pins in the gcell inside the macro. Without it, and with up to 50
+  rip-up iterations, the same placed database routes globally with no overflow (commit
+  657ce04); that layout has not yet been through a whole sign-off run.
 - No release has been made. The sign-off command gives SIGNOFF OPEN (rtl), so `--release`
   cannot pass until the rtl check is settled.
 - Metal fill is left to the chip: the stream's layer map puts fill on the wrong layers.
