@@ -144,7 +144,13 @@ Open:
   (signoff/pending, reason "tool:"). On the final netlist of commit c13abc8, signoff 1.6d gave
   10,852 registers different with its default draw and passed 6 of 6 items with `--seed 2`,
   and the run above repeats the default draw's result. Both draws, run again alone on the
-  final netlist of commit 3f5cd98, gave the same two verdicts (291 s and 385 s). Our own stand-in
+  final netlist of commit 3f5cd98, gave the same two verdicts (291 s and 385 s). The flow's
+  synthesized netlist, checked alone, fails the same way with the default draw and seeds 3 to
+  5 and passes with seed 2, so no layout stage causes it; netlists of the same RTL from a plain
+  Yosys script that names each flop after its wire before mapping, as the check's help
+  advises, passed with every draw tried (runs/signoff.rst, "The rtl check and the synthesized
+  netlist"). Taking that into the flow's synthesis needs a new layout from synthesis on, which
+  has not been started. Our own stand-in
   (`make check-rtl-match`, scripts/rtl_match.sh) proves the synthesized netlist equal to the
   RTL, register by register, and its planted fault fails on the one register it breaks. Its
   induction has no reset base case (points are shown to stay equal once equal for four
