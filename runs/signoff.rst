@@ -617,8 +617,15 @@ registers of the netlist without a partner, ``u_cam0.u_packet_builder.channel[0]
 among them), so no layout stage causes the failure: it comes with the synthesized netlist. The
 check's help says that proofs are quicker and clearer when flops keep their names
 (``splitnets; rename -wire t:*DFF*`` before ``dfflibmap``), and both netlists of the plain
-script, which do that, were proved with every draw tried. The ORFS script calls
-``renames -wire`` at that point; its log shows no rename pass.
+script, which do that, were proved with every draw tried. The two merging netlists hold
+almost the same flops (22,370 in the flow's, 22,359 in the plain script's, the same 9,722
+enable flops and 112 clock gates), but 172 of the flow's flops are named after another wire
+of the same signal where the plain script names the register: a synchronizer's output port
+``u_cam0.u_packet_builder.gen_write_pointer.u_sync_write_pointer.q[*]`` for its last stage
+``...u_sync_write_pointer.g_three.stage3_q[*]``, ``u_apb_regs.st_wdata[*]`` for
+``u_apb_regs.core_wdata[*]``, ``u_policer.passed[*]`` for ``u_policer.stage5[*]``, and so
+on (flop names compared with ``comm`` on the two netlists). The ORFS script calls
+``renames -wire`` before its flop mapping; its log shows no rename pass.
 
 What this does not show: the plain script maps with ABC's default script at the typical
 corner, and neither its area nor its timing was measured; how the flow's synthesis would take

@@ -146,9 +146,10 @@ Open:
   and the run above repeats the default draw's result. Both draws, run again alone on the
   final netlist of commit 3f5cd98, gave the same two verdicts (291 s and 385 s). The flow's
   synthesized netlist, checked alone, fails the same way with the default draw and seeds 3 to
-  5 and passes with seed 2, so no layout stage causes it; netlists of the same RTL from a plain
-  Yosys script that names each flop after its wire before mapping, as the check's help
-  advises, passed with every draw tried (runs/signoff.rst, "The rtl check and the synthesized
+  5 and passes with seed 2, so no layout stage causes it; 172 of its flops are named after
+  another wire of the same signal (a port or an alias) rather than the register. Netlists of
+  the same RTL from a plain Yosys script that names each flop after its register before
+  mapping, as the check's help advises, passed with every draw tried (runs/signoff.rst, "The rtl check and the synthesized
   netlist"). Taking that into the flow's synthesis needs a new layout from synthesis on, which
   has not been started. Our own stand-in
   (`make check-rtl-match`, scripts/rtl_match.sh) proves the synthesized netlist equal to the
