@@ -625,7 +625,13 @@ of the same signal where the plain script names the register: a synchronizer's o
 ``...u_sync_write_pointer.g_three.stage3_q[*]``, ``u_apb_regs.st_wdata[*]`` for
 ``u_apb_regs.core_wdata[*]``, ``u_policer.passed[*]`` for ``u_policer.stage5[*]``, and so
 on (flop names compared with ``comm`` on the two netlists). The ORFS script calls
-``renames -wire`` before its flop mapping; its log shows no rename pass.
+``renames -wire`` before its flop mapping; its log shows no rename pass. A scratch trial of
+the flow's synthesis with ``splitnets`` and ``rename -wire t:*DFF*`` run just before
+``dfflibmap`` (a wrapper of ORFS's synth.tcl as SYNTH_SCRIPT, two threads, 77 s) gave the same
+22,370 flop names as the flow's netlist and the same chip area (2,777,335.8 um2, macros
+included), so at that point each flop's output wire already carries the alias; the name has
+to be fixed earlier in the script, where the plain script's order (``flatten`` right after
+``proc``, then ``synth``) leaves the register's own name on the wire.
 
 What this does not show: the plain script maps with ABC's default script at the typical
 corner, and neither its area nor its timing was measured; how the flow's synthesis would take
