@@ -631,7 +631,11 @@ the flow's synthesis with ``splitnets`` and ``rename -wire t:*DFF*`` run just be
 22,370 flop names as the flow's netlist and the same chip area (2,777,335.8 um2, macros
 included), so at that point each flop's output wire already carries the alias; the name has
 to be fixed earlier in the script, where the plain script's order (``flatten`` right after
-``proc``, then ``synth``) leaves the register's own name on the wire.
+``proc``, then ``synth``) leaves the register's own name on the wire. A second trial with
+``flatten`` in the flow's canonicalization hook (SYNTH_CANONICALIZE_TCL, 66 s) named 3,966
+flops after top-level wires instead (``age_limit[0]`` for ``u_apb_regs.age_limit[0]``), which
+is further from the RTL's names. The flow reads the RTL with ``read_slang --keep-hierarchy``
+and the plain script without it; that difference was not tried alone.
 
 What this does not show: the plain script maps with ABC's default script at the typical
 corner, and neither its area nor its timing was measured; how the flow's synthesis would take
