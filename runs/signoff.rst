@@ -635,7 +635,10 @@ to be fixed earlier in the script, where the plain script's order (``flatten`` r
 ``flatten`` in the flow's canonicalization hook (SYNTH_CANONICALIZE_TCL, 66 s) named 3,966
 flops after top-level wires instead (``age_limit[0]`` for ``u_apb_regs.age_limit[0]``), which
 is further from the RTL's names. The flow reads the RTL with ``read_slang --keep-hierarchy``
-and the plain script without it; that difference was not tried alone.
+and the plain script without it; that difference was not tried alone. A third trial set an
+attribute of its own on every register's output wire in the same hook (1,164 wires), since
+Yosys's choice among equal names counts a wire's attributes; the flop names came out exactly
+as the flow's, so the choice is made by an earlier rule.
 
 What this does not show: the plain script maps with ABC's default script at the typical
 corner, and neither its area nor its timing was measured; how the flow's synthesis would take
