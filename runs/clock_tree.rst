@@ -718,3 +718,12 @@ extraction, to the picosecond: clk_core 5.843 / 3.282 / 2.131 ns of insertion an
 0.360 / 0.230 ns of skew at ss / tt / ff, clk_pix 0.571 / 0.290 / 0.175 ns of skew, and the
 same failure at ss on insertion in every domain.
 
+
+The ``make signoff`` run of commit 93ddaa1 (runs/signoff.rst, "Global route without overflow,
+commit 93ddaa1") keeps the tree of this layout, which its build folder took from the clean
+build of commit a987d4a, and routes it anew from the global route on. The three trim rounds
+found 14 late and 78 early clk_core leaves on the new route (3 and 42 before) and added one
+feed and 81, 26 and 6 delay cells. On its own extraction clk_core reads 5.918 / 3.340 / 2.162
+ns of insertion and 0.558 / 0.359 / 0.227 ns of skew at ss / tt / ff, clk_pix 0.548 / 0.272 /
+0.166 ns of skew, the other domains at most 0.138 ns; the failure at ss is on insertion alone
+(5.49 to 5.92 ns), and the clk_core skew margin is 0.04 ns.

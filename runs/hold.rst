@@ -387,3 +387,21 @@ report::
     shift    shift       shift/ff_n40C_1v95         3        30     0.00
     all      -           all                     2046     20480     1.66
 
+
+Run of commit 93ddaa1
+---------------------
+
+The hold report of the ``make signoff`` run on commit 93ddaa1 (runs/signoff.rst, "Global route
+without overflow, commit 93ddaa1"), a step of that run, on the layout rebuilt from the global
+route on: func +0.391 / +0.163 / +0.064 ns and shift +0.350 / +0.070 / +0.023 ns at ss / tt /
+ff, the sign-off figures, no violating endpoint, SRAM-launched paths +5.820 / +6.082 / +6.257
+ns (estimates), and 2,046 hold buffers (20,480 um2 of 1,230,848 um2 standard-cell area, 1.66%,
+all binding at ff). From the report::
+
+    mode   corner          worst violating  worst endpoint (startpoint)
+    func   ss_100C_1v60    0.391         0  u_apb_regs.apb_rdata[27]$_DFFE_PN0P_/RESET_B (u_reset_apb.stage2_q$_DFF_PN0_/Q)
+    func   tt_025C_1v80    0.163         0  u_reorder.u_pipeline.late_b_q[80]$_DFFE_PP_/SCD (...)
+    func   ff_n40C_1v95    0.064         0  u_apb_regs.request_address[7]$_DFFE_PP_/D (apb_addr[7])
+    shift  ss_100C_1v60     0.35         0  u_reset_apb.stage2_q$_DFF_PN0_/RESET_B (rst_apb_n)
+    shift  tt_025C_1v80     0.07         0  u_reset_apb.stage2_q$_DFF_PN0_/RESET_B (rst_apb_n)
+    shift  ff_n40C_1v95    0.023         0  u_reset_apb.stage2_q$_DFF_PN0_/RESET_B (rst_apb_n)

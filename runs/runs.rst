@@ -251,3 +251,13 @@ otherwise, and the scan controls free.
      - 1,231,101 standard-cell (hold-buffer check)
      - signoff.rst, hold.rst, clock_tree.rst
 
+   * - global route without pin access analysis, sign-off run
+     - commit 621bf37 RTL, flow of commit 93ddaa1
+     - sign-off (``make signoff`` on commit 93ddaa1, from the global route on, 3 h 17 min)
+     - +0.106 on the first global route; +0.153 at sign-off
+     - 0
+     - +0.064 at sign-off (removal +0.023); 2,046 hold buffers (1.66%)
+     - 0 (148 with the analysis, same placed database)
+     - 0 after every route stage
+     - 1,230,848 standard-cell (hold-buffer check)
+     - signoff.rst, routing.rst

@@ -564,6 +564,137 @@ at mixed thread counts (that of c13abc8 on all but the synthesized netlist and t
 views). This run started from an empty folder and shows that a fresh checkout of commit
 a987d4a rebuilds the same layout and gives the same sign-off result.
 
+Global route without overflow, commit 93ddaa1
+---------------------------------------------
+
+``make signoff THREADS=14`` on commit 93ddaa1 in a fresh worktree. Its flow differs from that
+of commit a987d4a in two files: the global-route stage routes without the pin access analysis,
+with up to 50 rip-up iterations and no overflow allowed (commit 657ce04, runs/routing.rst,
+"Access points of the data SRAMs' pins"), and the detailed-route wrapper also recovers from a
+net that the router leaves broken (commit 93ddaa1). The build folder started with the stages
+from synthesis to shift copied from the clean build of commit a987d4a, whose keys these
+commits leave unchanged (make rebuilt none of them), so the run rebuilt the layout from the
+global route on. A first run on commit 657ce04 stopped in the antenna stage
+(runs/routing.rst); its groute, droute and eco databases were the same as this run's (the eco
+database compared by SHA-256, the stage run again since its key holds flow/route.tcl).
+
+Layout from the eco stage to the views: 149 minutes (8,961 s, the layout step of ``make signoff``); sign-off command
+2,494 s at 12 jobs. Stage by stage against the run of commit a987d4a:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run of commit a987d4a
+     - this run
+   * - groute: overflow, setup on the first route (ss), hold (ff)
+     - 148 in 75 gcells, -0.109 ns, +0.043 ns
+     - 0 after 12 extra iterations, +0.106 ns, +0.027 ns
+   * - droute: iterations to no violation, minutes
+     - 8, 23
+     - 6, 23
+   * - eco: setup before repair (extracted), cells resized / buffers / hold buffers
+     - -0.357 ns (TNS -0.369), 122 / 23 / 1, and 4 resized by setup repair
+     - -0.217 ns (TNS -0.217), 119 / 22 / 1, no setup repair
+   * - antenna: nets before repair, diodes, route sessions
+     - 1,330, 10,050, 3 (two DRT-1231 stops)
+     - 1,289, 9,760, 2 (one DRT-0206 stop)
+   * - eco2 / eco3: setup before repair
+     - -0.157 / +0.187 ns
+     - +0.103 / +0.139 ns
+   * - trim, trim2, trim3: clk_core leaves late / early, cells added
+     - 3 / 42, 1 feed and 51 delay cells; 0 / 21, 27; 0 / 12, 16
+     - 14 / 78, 1 feed and 81 delay cells; 0 / 26, 26; 0 / 6, 6
+   * - every route stage: router violations left
+     - 0
+     - 0
+
+Results
+~~~~~~~
+
+The sign-off command gave SIGNOFF OPEN: 27 checks passed, and rtl is open on its "tool:" row
+(10,852 of 22,335 registers different with the default draw, the same figure as on every
+earlier final netlist). Against the run of commit a987d4a:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run of commit a987d4a
+     - this run
+   * - setup, func, ss_100C_1v60
+     - +0.299 ns
+     - +0.153 ns (``u_reorder.u_descriptors.read_data[19]`` to
+       ``u_reorder.u_pipeline.p4_record_q[12]``)
+   * - hold, func, ss / tt / ff
+     - +0.374 / +0.144 / +0.061 ns
+     - +0.391 (removal) / +0.163 / +0.064 ns
+   * - hold and removal, shift, ss / tt / ff
+     - +0.359 / +0.078 / +0.026 ns
+     - +0.350 / +0.070 / +0.023 ns, each the removal check on ``rst_apb_n`` to
+       ``u_reset_apb.stage2_q``
+   * - clock-pin slew at tt
+     - 121 ps
+     - 124 ps
+   * - port-register window, func, ss: clk_core / clk_pix / others
+     - 0.24 / 0.29 / at most 0.11 ns
+     - 0.25 / 0.29 / at most 0.09 ns
+   * - port-register window, shift, ss
+     - 0.35 ns
+     - 0.28 ns
+   * - electrical misses
+     - none
+     - none
+   * - placed cells, wire, vias
+     - 110,388, 6.64 m, 937,200
+     - 110,249, 6.63 m, 924,910
+   * - power at tt, IR drop VDD / VSS
+     - 171.7 mW, 0.57% / 0.63%
+     - 171.9 mW, 0.57% / 0.63%
+   * - antenna, routing, drc, lvs
+     - clean
+     - clean
+
+The own checks, 16 steps in all (scripts/signoff_steps.sh), 15 passed: the layout (8,961 s);
+floorplan and scan targets and their planted faults; the four-state reset; scan shift through
+all 8 chains and its planted fault; hold-buffer area, 1.66% (2,046 buffers, 20,480 um2 of
+1,230,848 um2) and its planted fault; IR feed points and their planted fault; the RTL match,
+25,537 of 25,537 points (262 s), and its planted fault; the sign-off command (2,494 s,
+SIGNOFF OPEN on rtl); the clock-tree planted faults. The hold report gives the sign-off
+figures above, the worst at ss being removal checks, and SRAM-launched paths +5.820 / +6.082 /
++6.257 ns (estimates). The failed step is the own clock-tree check on the sign-off extraction,
+on insertion delay at ss only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - insertion ss / tt / ff (ns)
+     - skew ss / tt / ff (ns)
+   * - clk_core
+     - 5.918 / 3.340 / 2.162
+     - 0.558 / 0.359 / 0.227
+   * - clk_rxa
+     - 5.580 / 3.117 / 2.049
+     - 0.138 / 0.079 / 0.057
+   * - clk_rxb
+     - 5.837 / 3.271 / 2.140
+     - 0.126 / 0.105 / 0.075
+   * - clk_pix
+     - 5.923 / 3.307 / 2.169
+     - 0.548 / 0.272 / 0.166
+   * - pclk
+     - 5.488 / 3.158 / 2.102
+     - 0.124 / 0.080 / 0.059
+
+The whole ``make signoff`` took 3 h 17 min (197 min of wall time). Beside it the machine ran
+the sign-off rtl check alone on scratch netlists (one or two jobs) and three short synthesis
+trials at two threads ("The rtl check and the synthesized netlist" below records them). The
+layout picture (runs/layout.png) is this run's ``build/flow/final/ring_switch.png``, and
+runs/signoff.csv was written by this run's ``--record``. Setup lost 0.146 ns against the run
+of commit a987d4a, on a path of the descriptor SRAM's read data that the new route lengthened;
+it was not traced further.
+
 The rtl check and the synthesized netlist
 -----------------------------------------
 

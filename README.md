@@ -17,25 +17,24 @@ green, met4 gold; the notch is hatched).
 
 The design is **not signed off**, and release 1.0 has not been made (see "Release" below).
 
-All figures in this section come from one `make signoff THREADS=14` run on commit a987d4a
-(RTL of commit 621bf37, unchanged since), in a fresh checkout whose build folder started
-empty, recorded in runs/signoff.rst under "Clean build, commit a987d4a": synthesis, every
-layout stage, the GDS and the views, `signoff run signoff/ring_switch.toml` in one piece,
-and the own checks, in 4 h 23 min. Its layout is that of the earlier run of commit 3f5cd98,
-which had been built on keyed stages of older runs: the same .odb files up to the leaf stage,
-the same DEF from the trim stages to the final one, the same GDS content, netlist and
-abstract, and the same sign-off report. Commits after a987d4a change documents, a Makefile
-comment and the wording of signoff/pending, and two flow files whose stages have not yet been
-through a whole sign-off run: the global-route stage (commit 657ce04, no pin access analysis
-before the route and no overflow allowed) and the detailed-route wrapper (commit 93ddaa1,
-recovery from a net that the router leaves broken); see runs/routing.rst, "Access points of
-the data SRAMs' pins".
+All figures in this section come from one `make signoff THREADS=14` run on commit 93ddaa1
+(RTL of commit 621bf37, unchanged since), recorded in runs/signoff.rst under "Global route
+without overflow, commit 93ddaa1". Its flow differs from that of the clean build of commit
+a987d4a (runs/signoff.rst, "Clean build, commit a987d4a", 4 h 23 min from an empty folder) in
+the global-route stage, which now routes without the pin access analysis and allows no
+overflow (commit 657ce04), and in the detailed-route wrapper, which also recovers from a net
+that the router leaves broken (commit 93ddaa1). Its build folder started with the stages from
+synthesis to shift of that clean build, whose keys these commits leave unchanged, so the run
+rebuilt the layout from the global route on (2 h 29 min), the GDS and the views, and ran
+`signoff run signoff/ring_switch.toml` in one piece (42 min) and the own checks, 3 h 17 min
+in all. Commits after
+93ddaa1 change only documents, signoff/pending and the recorded figures.
 
 The sign-off command gave SIGNOFF OPEN: 27 checks passed, and only rtl is open, a fault of the
 check that stands in signoff/pending with a reason that starts with "tool:". Of the 16 steps of
 `make signoff`, 15 passed, among them the own RTL match check that stands in for rtl. The one
-failure is the own clock-tree check, on insertion delay at ss in every domain. Skew is now
-within 0.6 ns in every domain at every corner.
+failure is the own clock-tree check, on insertion delay at ss in every domain. Skew is within
+0.6 ns in every domain at every corner, and the global route leaves no overflow.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -44,36 +43,37 @@ within 0.6 ns in every domain at every corner.
 | bench runs passing | 12 of 12 | 12 of 12 (19 of 19 items) | same |
 | coverage | 90% of lines and branches | 98.3% of lines, 95.7% of branches | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | sign-off `mutants` |
-| standard cells | about 37,000 (ceiling 74,000) | 85,114 synthesized, 110,388 placed | sign-off `size` |
-| setup, func, ss_100C_1v60 | met | +0.299 ns | sign-off `slack` |
-| hold, func | met at every corner | +0.381 / +0.144 / +0.061 ns at ss / tt / ff | sign-off `slack` |
-| hold, shift | met at every corner | +0.381 / +0.144 / +0.061 ns at ss / tt / ff | sign-off `slack` |
-| recovery and removal | met | removal +0.026 ns (shift, ff, `rst_apb_n`) | sign-off `slack` |
-| hold and removal, per mode | met at every corner | func +0.374 / +0.144 / +0.061 ns, shift +0.359 / +0.078 / +0.026 ns at ss / tt / ff, removal included | `make hold-report` on the sign-off extraction (runs/hold.rst) |
+| standard cells | about 37,000 (ceiling 74,000) | 85,114 synthesized, 110,249 placed | sign-off `size` |
+| setup, func, ss_100C_1v60 | met | +0.153 ns | sign-off `slack` |
+| hold, func | met at every corner | +0.391 / +0.163 / +0.064 ns at ss / tt / ff, removal included | sign-off `slack` |
+| hold, shift | met at every corner | +0.350 / +0.070 / +0.023 ns at ss / tt / ff, removal included | sign-off `slack` |
+| recovery and removal | met | removal +0.023 ns (shift, ff, `rst_apb_n`) | sign-off `slack` |
+| hold and removal, per mode | met at every corner | func +0.391 / +0.163 / +0.064 ns, shift +0.350 / +0.070 / +0.023 ns at ss / tt / ff, removal included | `make hold-report` on the sign-off extraction (runs/hold.rst) |
 | hold buffers | under 8% of cell area | 1.66% (2,046 buffers, 20,480 um2) | `make check-hold-buffers` |
-| clock-pin slew at tt | 150 ps | 121 ps, no pin over | sign-off `clocks` |
-| port-register window, func | 0.5 ns (pclk 0.6) | 0.24 ns clk_core, 0.29 ns clk_pix, at most 0.11 ns in the others (ss) | sign-off `clocks` |
-| port-register window, shift | 1.2 ns | 0.35 ns | sign-off `clocks` |
-| clock skew | 0.6 ns | clk_core 0.58 / 0.36 / 0.23 ns, clk_pix 0.57 / 0.29 / 0.18 ns at ss / tt / ff; others at most 0.16 ns | `make check-clock-tree` on the sign-off extraction |
-| clock insertion | 3.5 ns | 5.45 to 5.97 ns at ss (miss), 3.1 to 3.3 ns at tt, 2.0 to 2.2 ns at ff | same |
+| clock-pin slew at tt | 150 ps | 124 ps, no pin over | sign-off `clocks` |
+| port-register window, func | 0.5 ns (pclk 0.6) | 0.25 ns clk_core, 0.29 ns clk_pix, at most 0.09 ns in the others (ss) | sign-off `clocks` |
+| port-register window, shift | 1.2 ns | 0.28 ns | sign-off `clocks` |
+| clock skew | 0.6 ns | clk_core 0.56 / 0.36 / 0.23 ns, clk_pix 0.55 / 0.27 / 0.17 ns at ss / tt / ff; others at most 0.14 ns | `make check-clock-tree` on the sign-off extraction |
+| clock insertion | 3.5 ns | 5.49 to 5.92 ns at ss (miss), 3.1 to 3.3 ns at tt, 2.0 to 2.2 ns at ff | same |
 | electrical | no slew, capacitance or fanout miss | none at any corner in either mode | sign-off `electrical` |
-| global-route overflow | none before detailed routing | 148 | global-route stage |
+| global-route overflow | none before detailed routing | 0 on both routes of the stage (148 on the run of commit a987d4a) | global-route stage |
 | detailed-route violations | none | 0 after every route stage | route stages, sign-off `routing` |
 | antennas | none | 0 | sign-off `antenna` |
 | static IR drop | 3% per rail | 0.57% VDD, 0.63% VSS | sign-off `ir` |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
 | scan chains | 8, shift through each | 8 of 2,796 to 2,797 flops, pass | `make check-scan-shift` |
-| power | | 171.7 mW at tt on the bench workload | sign-off `power` |
+| power | | 171.9 mW at tt on the bench workload | sign-off `power` |
 | die area | freeze box, 7.679 mm2 | 7.679 mm2 (3,278.88 by 2,341.92 um) | sign-off `goals` |
 
 ## Release
 
 Release 1.0 rests on one `make signoff` run from a clean checkout of the release commit, with
 `signoff run signoff/ring_switch.toml --release` on it if that run gives SIGNOFF PASS. The
-candidate is commit a987d4a, and its run is the one above: a fresh checkout, an empty build
-folder, `make signoff THREADS=14`, 4 h 23 min. Its verdict is SIGNOFF OPEN, with 27 checks
-passed and rtl open on its "tool:" row (signoff/pending), and 15 of the 16 steps of
-`make signoff` passed; the own clock-tree check failed on insertion delay at ss. So
+latest candidate is commit 93ddaa1, whose run is the one above (2 h 29 min of layout from the
+global route on, on the stages up to shift of the clean build of commit a987d4a, which was
+itself a fresh checkout with an empty build folder, 4 h 23 min). Its verdict is SIGNOFF OPEN,
+with 27 checks passed and rtl open on its "tool:" row (signoff/pending), and 15 of the 16
+steps of `make signoff` passed; the own clock-tree check failed on insertion delay at ss. So
 `--release` was not run and **1.0 is not signed off**: no release has been made. Every item in
 signoff/pending and under "Open" below stands against it.
 
@@ -118,7 +118,7 @@ Closed:
   targets, four-state reset simulation, scan shift through all chains, hold-buffer area,
   insertion delay and skew per domain at three corners, IR feed points, and the match of the
   RTL and the synthesized netlist (Yosys equivalence, 25,537 of 25,537 points proved in
-  272 s on the run above). The hold report
+  262 s on the run above). The hold report
   (`make hold-report`) gives hold per mode and corner and the hold buffers by stage. It had
   read two port paths up to 43 ps below the sign-off figures, because it read the constraints
   before the parasitics and so chose another reference register for the port budgets; since
@@ -129,6 +129,13 @@ Closed:
   (4 h 23 min). Each layout stage runs at a fixed thread count, so that the run rebuilt the
   recorded layout.
 
+- Global-route overflow: the global-route stage had left 148 one-track overflows (64 of its 75
+  congested gcells along the top edge of the south data SRAMs), because the pin access
+  analysis before the route made the global router put those SRAMs' top pins in the gcell
+  inside the macro (runs/routing.rst, "Access points of the data SRAMs' pins"). The stage now
+  routes without it, with up to 50 rip-up iterations, and stops on any overflow: the run
+  above routed with none, both before and after the stage's repair.
+
 Also closed, on the run above: setup and hold in both modes at all three corners, electrical
 limits at every corner, clock-pin slew and the port-register windows in both modes, antennas,
 routing with no violation, DRC, LVS, static IR drop, crossings, and the die area on the
@@ -136,7 +143,7 @@ RTL-freeze box. The clock-tree stage now cuts leaves wider than 200 um by locati
 short domains' port-register leaves into their window, three stages after routing trim the
 skew on a max-RC extraction (runs/clock_tree.rst), and repair works to 10% under the slew and
 capacitance limits after the tree and in the ECO rounds. Skew is within 0.6 ns in every domain
-at every corner on the sign-off extraction (clk_core 0.58 ns at ss, from 0.82 ns on the run of
+at every corner on the sign-off extraction (clk_core 0.56 ns at ss, from 0.82 ns on the run of
 commit c13abc8).
 
 Open:
@@ -162,14 +169,12 @@ Open:
   extraction), since the stages above the taps drive 300 to 900 um arms at 0.5 to 1.0 ns each
   and the far registers lie 3.7 mm from the clk_core pin (runs/clock_tree.rst). At tt and ff
   every domain is under 3.5 ns. This is the one failing step of `make signoff`.
-- Skew margin: clk_core's 0.58 ns at ss leaves 0.02 ns, because each skew-trim round moves
-  sibling leaves by a few tens of picoseconds that the round itself cannot see.
-- Global routing leaves 148 overflows before detailed routing on the layout of the run
-  above, which routes clean. The cause is found (runs/routing.rst, "Access points of the data
-  SRAMs' pins"): the pin access analysis that ran before the route made the global router put
-  the south data SRAMs' top pins in the gcell inside the macro. Without it, and with up to 50
-  rip-up iterations, the same placed database routes globally with no overflow (commit
-  657ce04); that layout has not yet been through a whole sign-off run.
+- Skew margin: clk_core's 0.56 ns at ss leaves 0.04 ns (0.02 ns on the run of commit
+  a987d4a), because each skew-trim round moves sibling leaves by a few tens of picoseconds that
+  the round itself cannot see.
+- Setup margin: +0.153 ns at ss, against +0.299 ns on the layout of commit a987d4a; the worst
+  path now runs from a descriptor SRAM read-data register to the pipeline's p4 record
+  (runs/signoff.rst, "Global route without overflow, commit 93ddaa1").
 - No release has been made. The sign-off command gives SIGNOFF OPEN (rtl), so `--release`
   cannot pass until the rtl check is settled.
 - Metal fill is left to the chip: the stream's layer map puts fill on the wrong layers.
