@@ -126,7 +126,7 @@ Closed:
   at tt and ff on the database above (runs/hold.rst).
 
 - `make signoff` from a fresh checkout with an empty build folder, end to end in one piece
-  (4 h 23 min). Each layout stage runs at a fixed thread count, so that the run rebuilt the
+  (4 h 23 min, commit a987d4a). Each layout stage runs at a fixed thread count, so that the run rebuilt the
   recorded layout.
 
 - Global-route overflow: the global-route stage had left 148 one-track overflows (64 of its 75
@@ -157,15 +157,16 @@ Open:
   another wire of the same signal (a port or an alias) rather than the register. Netlists of
   the same RTL from a plain Yosys script that names each flop after its register before
   mapping, as the check's help advises, passed with every draw tried (runs/signoff.rst, "The rtl check and the synthesized
-  netlist"). Taking that into the flow's synthesis needs a new layout from synthesis on, which
-  has not been started. Our own stand-in
+  netlist"). Two trials inside the flow's synthesis (the rename just before flop mapping, and
+  flattening at canonicalization) did not give the register names, so how to take it into
+  the flow is still open; it needs a new layout from synthesis on, which has not been started. Our own stand-in
   (`make check-rtl-match`, scripts/rtl_match.sh) proves the synthesized netlist equal to the
   RTL, register by register, and its planted fault fails on the one register it breaks. Its
   induction has no reset base case (points are shown to stay equal once equal for four
   cycles), it does not compare clock pins, and it judges the synthesized netlist, not the
   final one; the sign-off equiv check covers the step from the synthesized to the final
   netlist.
-- Insertion delay: no domain meets 3.5 ns at the slow corner (5.45 to 5.97 ns on the sign-off
+- Insertion delay: no domain meets 3.5 ns at the slow corner (5.49 to 5.92 ns on the sign-off
   extraction), since the stages above the taps drive 300 to 900 um arms at 0.5 to 1.0 ns each
   and the far registers lie 3.7 mm from the clk_core pin (runs/clock_tree.rst). At tt and ff
   every domain is under 3.5 ns. This is the one failing step of `make signoff`.
