@@ -157,8 +157,9 @@ Open:
   another wire of the same signal (a port or an alias) rather than the register. Netlists of
   the same RTL from a plain Yosys script that names each flop after its register before
   mapping, as the check's help advises, passed with every draw tried (runs/signoff.rst, "The rtl check and the synthesized
-  netlist"). Two trials inside the flow's synthesis (the rename just before flop mapping, and
-  flattening at canonicalization) did not give the register names, so how to take it into
+  netlist"). Three trials inside the flow's synthesis (the rename just before flop mapping,
+  flattening at canonicalization, an attribute on register wires) did not give the register
+  names, so how to take it into
   the flow is still open; it needs a new layout from synthesis on, which has not been started. Our own stand-in
   (`make check-rtl-match`, scripts/rtl_match.sh) proves the synthesized netlist equal to the
   RTL, register by register, and its planted fault fails on the one register it breaks. Its
