@@ -55,7 +55,7 @@ SYNTH_ODB := $(FLOW_BUILD)/synth/$(DESIGN).odb
 
 # The SDC only names the clock for Yosys here, so it is left out of the key.
 $(FLOW_BUILD)/synth/key: FORCE | $(VIEWS)
-	$(call write_key,$(RTL_FILES) flow/config.mk $(VIEWS))
+	$(call write_key,$(RTL_FILES) flow/config.mk flow/synth_read.tcl $(VIEWS))
 
 $(SYNTH_NETLIST) $(SYNTH_ODB) &: $(FLOW_BUILD)/synth/key
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or lists none"; exit 1; }

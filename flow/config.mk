@@ -10,6 +10,8 @@ export VERILOG_FILES = $(RTL_FILES)
 export VERILOG_INCLUDE_DIRS = $(RTL_INCLUDE_DIRS)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+# Read flat, so that flops keep their registers' names (flow/synth_read.tcl).
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_read.tcl
 
 # SRAM MACROS
 # Run-time copies made by flow/macro_views.tcl: Liberty without the 0.04 ns pin limit,
