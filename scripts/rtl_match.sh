@@ -84,6 +84,9 @@ EOF
 # such an RTL register runs free in the proof and every register that reads it stays unproven.
 # The same merge on a bit-level copy of the RTL names the twins, and each missing twin name is
 # then given to the netlist flop of its group. Every added name is one more proof obligation.
+# The netlist may name that flop after another wire of the same signal (a port of the parent
+# level, for example), so the copy after the merge is kept, and its wire aliases lead from the
+# twins' names to the flop's.
 cat > "$build/twins.ys" <<EOF
 $read_rtl
 proc
@@ -99,6 +102,7 @@ opt_clean
 splitnets
 rename -wire t:\$_*FF*
 debug opt_merge
+write_rtlil $build/twin_aliases.il
 EOF
 time_left
 timeout "$left" yosys -l "$build/twins.log" "$build/twins.ys" > /dev/null 2>&1 &
@@ -112,12 +116,13 @@ test -f "$build/fsm_map.txt" || : > "$build/fsm_map.txt"
 # NETLIST COPY
 # Each recoded state register is split into bits in the netlist, so its bits are gathered into
 # one word of the RTL name and left out of the name matching.
+test -f "$build/twin_aliases.il" || fail "twins.ys wrote no twin_aliases.il"
 python3 - "$netlist" "$build/fsm_map.txt" "$build/twins.log" "$build/twins.txt" "$build/netlist.v" \
-    "$build/blacklist.txt" "$build/fsm_wires.txt" <<'EOF'
+    "$build/blacklist.txt" "$build/fsm_wires.txt" "$build/twin_aliases.il" <<'EOF'
 import re
 import sys
 
-source, map_file, twins_log, twins_file, target, blacklist, words = sys.argv[1:]
+source, map_file, twins_log, twins_file, target, blacklist, words, aliases_file = sys.argv[1:]
 text = open(source).read()
 if text.count("endmodule") != 1:
     sys.exit("rtl_match: FAIL, the netlist must hold exactly one module")
@@ -169,9 +174,44 @@ nets |= set(re.findall(r"^ *(?:wire|input|output|inout) +(?:\[[^]]*\] +)?(\w+) *
 groups = {}
 for name in parent:
     groups.setdefault(root(name), []).append(name)
+
+# Wire aliases of the RTL copy after the merge: module-level connections of single-bit wires,
+# alone or in concatenations of equal length. A connection with a bit select or a constant is
+# left out, which can only leave a twin unnamed.
+alias = {}
+def alias_root(name):
+    while alias.setdefault(name, name) != name:
+        name = alias[name]
+    return name
+def side(text):
+    text = text.strip()
+    if text.startswith("{") and text.endswith("}"):
+        text = text[1:-1]
+    tokens = text.split()
+    if all(token.startswith("\\") for token in tokens):
+        return [token[1:] for token in tokens]
+    return None
+connection = re.compile(r"^  connect (\{[^}]*\}|\S+) (\{[^}]*\}|\S+)$")
+for line in open(aliases_file):
+    found = connection.match(line)
+    if found:
+        left, right = side(found.group(1)), side(found.group(2))
+        if left and right and len(left) == len(right):
+            for first, second in zip(left, right):
+                alias[alias_root(first)] = alias_root(second)
+classes = {}
+for name in alias:
+    classes.setdefault(alias_root(name), []).append(name)
+
 named = 0
+via_alias = 0
 for members in groups.values():
     output = next((outputs[name] for name in sorted(members) if name in outputs), None)
+    if not output:
+        others = sorted({other for name in members if name in alias
+                         for other in classes[alias_root(name)]} - set(members))
+        output = next((outputs[name] for name in others if name in outputs), None)
+        via_alias += output is not None
     for name in members:
         if output and name not in nets:
             added.append(f"  wire \\{name} ;\n")
@@ -179,7 +219,13 @@ for members in groups.values():
             named += 1
 with open(twins_file, "w") as pairs:
     pairs.writelines(" ".join(sorted(members)) + "\n" for members in groups.values())
-print(f"rtl_match: {len(merged)} twin registers in the RTL, {named} named on their netlist flop")
+with open(twins_file + ".aliases", "w") as names:
+    for members in groups.values():
+        for name in sorted(members):
+            others = sorted(set(classes[alias_root(name)]) - {name}) if name in alias else []
+            names.write(" ".join([name] + others) + "\n")
+print(f"rtl_match: {len(merged)} twin registers in the RTL, {named} named on their netlist flop, "
+      f"{via_alias} groups found through a wire alias")
 open(target, "w").write(text.replace("endmodule", "".join(added) + "endmodule"))
 EOF
 
@@ -287,9 +333,18 @@ top = lines.index("module \\equiv")
 end = lines.index("end", top)
 wires = {line.split()[-1] for line in lines[top:end] if line.startswith("  wire ")}
 
+# A twin whose own name was merged into an alias in the proof design is taken by that alias
+aliases = {}
+for line in open(twins_file + ".aliases"):
+    names = line.split()
+    aliases[names[0]] = names
+def gold_wire(name):
+    return next((f"\\{other}_gold" for other in aliases.get(name, [name])
+                 if f"\\{other}_gold" in wires), None)
+
 added = []
 for line in open(twins_file):
-    paired = [f"\\{name}_gold" for name in line.split() if f"\\{name}_gold" in wires]
+    paired = list(dict.fromkeys(wire for wire in map(gold_wire, line.split()) if wire))
     for other in paired[1:]:
         name = f"$rtl_match$twin${len(added)}"
         lines[end:end] = [f"  wire {name}$y", f"  cell $equiv {name}", f"    connect \\A {paired[0]}",

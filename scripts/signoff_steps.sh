@@ -47,7 +47,7 @@ step hold-buffers make check-hold-buffers
 step hold-buffers-bad make check-hold-buffers-bad
 step ir-sources make ir-sources-check
 step ir-sources-bad make ir-sources-bad
-# Stands in for the sign-off rtl check, whose verdict on this design changes with its draw.
+# A Yosys proof of the synthesized netlist against the RTL, beside the sign-off rtl check.
 step rtl-match make check-rtl-match
 step rtl-match-bad make check-rtl-match-bad
 
