@@ -776,3 +776,61 @@ corner, and neither its area nor its timing was measured; how the flow's synthes
 the rename (a project synthesis script in place of ORFS's, or a step inside it) is not tried.
 Since the synthesized netlist feeds every stage, adopting either needs a new layout from
 synthesis and a new sign-off run. The row stays until then, with this evidence in its reason.
+
+Synthesis read flat
+~~~~~~~~~~~~~~~~~~~
+
+The difference left untried above was the one that mattered. With ``--keep-hierarchy``,
+slang hands Yosys one module per unit, and flattening keeps every submodule port as a second
+name of the signal behind it; the name choice in ``opt_clean`` then falls on the port. Read
+without it, slang elaborates one flat module with each register under its own hierarchical
+name. The flow now does that (flow/synth_read.tcl, sourced by ORFS as
+SYNTH_CANONICALIZE_TCL, commit 0dba166). It clears the design that ORFS has read and reads it
+again through ORFS's own procedure with only ``--keep-hierarchy`` removed, and it stops if a
+later ORFS no longer passes that flag.
+
+On the same RTL the flat read gave the same chip area (2,777,340.8 against 2,777,335.8 um2,
+macros included) and 85,199 cells against 85,114, in 69 s at eight threads. The
+synchronizers' last stages now carry their register names
+(``...u_sync_write_pointer.g_three.stage3_q``). The rtl check alone on that netlist, in the
+same scratch copy as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - draw
+     - verdict
+     - seconds
+   * - flat read
+     - default
+     - pass, 6 of 6 items
+     - 162
+   * - flat read
+     - ``--seed 3``, ``--seed 4``
+     - pass, 6 of 6 items, each time
+     - 156, 151
+
+The camera FIFOs' Gray pointer flops now come out under the name of the wire that takes them
+to the other side's synchronizer (``u_cam0.read_gray[*]`` for
+``u_cam0.u_packet_builder.read_gray[*]``, ``u_cam0.u_packet_builder.write_gray[*]`` for
+``u_cam0.u_pixel_writer.write_gray[*]``), so the crossings check found 32 unlisted
+crossings. The synchroniser entry in signoff/ring_switch.toml now names them so, and on the
+synthesized netlist the crossings check then fails only on the scan entry, as it does on any
+netlist without chains.
+
+Our own proof (scripts/rtl_match.sh) left 16 points unproved on the flat-read netlist, all
+on those pointers. Reading the RTL flat in the proof as well changed nothing. The cause was in
+the twin naming: the pointer's top Gray bit and its equal binary bit are one flop in the
+netlist, named after a wire that is neither twin's name, so the twins stayed unnamed and ran
+free. The proof now follows the RTL's wire aliases from the twins to the flop (commit
+5ccd77f), which leaves 7 points unproved, the top pointer bits of ``u_cam1`` and ``u_cam2``
+(``u_cam1.u_packet_builder.write_gray[3]``, ``u_cam2.read_gray[2]`` and ``[3]`` and the
+twins behind them). Their induction fails at four and at six steps, while the same points of
+``u_cam0`` and ``u_cam3``, whose logic is the same, are proved. A second induction round
+and an 8-step ``equiv_simple`` on the 7 points proved none. Giving every flop that carries an
+alias name its register's name as well (3,724 flops) left the same 7 and slowed the sweep, and
+was not kept. The netlist of the earlier synthesis still passes with the new proof (25,543 of
+25,543 points). The cause of the 7 is not found; the sign-off rtl check passes on the same
+netlist with three draws, and the proof's planted fault cannot be shown while its good
+netlist fails, so both own steps stand as misses.
