@@ -261,3 +261,15 @@ otherwise, and the scan controls free.
      - 0 after every route stage
      - 1,230,848 standard-cell (hold-buffer check)
      - signoff.rst, routing.rst
+
+   * - flat-read synthesis, layout from an empty folder
+     - commit 621bf37 RTL, flow of commit 0dba166 (synthesis reads the RTL flat)
+     - final database (``make THREADS=14 views`` in a fresh clone, 5 h 22 min from synthesis to the final database); sign-off not run
+     - flow view with the scan controls free: -0.296 after placement repair; -0.066 before
+       the fourth ECO round on paths not from scan_en, -1.047 from scan_en
+     - -1,268 before the fourth ECO round, nearly all of it from scan_en
+     - +0.043 before the fourth ECO round (flow view, ff)
+     - 0 on both routes of the global-route stage
+     - 0 after every route stage
+     - not measured (no sign-off run)
+     - signoff.rst ("Synthesis read flat", "Flat-read synthesis from an empty folder")

@@ -834,3 +834,89 @@ was not kept. The netlist of the earlier synthesis still passes with the new pro
 25,543 points). The cause of the 7 is not found; the sign-off rtl check passes on the same
 netlist with three draws, and the proof's planted fault cannot be shown while its good
 netlist fails, so both own steps stand as misses.
+
+Flat-read synthesis from an empty folder
+----------------------------------------
+
+The layout of the flat-read synthesis was built in a fresh clone with an empty build folder by
+``make THREADS=14 views`` on commit 0dba166 (5 h 22 min from synthesis to the final database, started at 09:09). Its sign-off run has not been made:
+the stages after the global route took one and a half to four times as long as on the run of
+commit 93ddaa1, and the session ended before ``make signoff`` could run. The build folder
+keeps every stage, and the commits since 0dba166 change no stage input, so ``make signoff`` on
+a later commit starts from the views. Beside the layout the machine ran the own RTL proof on
+scratch folders (up to eight processes), the early sign-off run and the floorplan checks of
+CI on the global database, one placement trial at four threads and two scratch timing
+sessions at two threads; none of them wrote into the build folder's stages.
+
+Stage by stage against the run of commit 93ddaa1 (its stages up to shift are those of the
+clean build of commit a987d4a). Setup is the flow's own view, with the scan controls free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run of commit 93ddaa1
+     - this run
+   * - synthesis: cells, chip area with macros
+     - 85,114, 2,777,335.8 um2
+     - 85,199, 2,777,340.8 um2
+   * - global: HPWL after legalization, setup at its end
+     - 5.30 m, -3.59 ns (TNS -383)
+     - 5.58 m, -2.11 ns (TNS -3,121)
+   * - place: setup after repair (tree uncertainty included)
+     - +0.006 ns
+     - -0.296 ns (``u_reorder.desc_read_data[8]`` to ``p4_owner_b_q[6]``)
+   * - cts: setup after repair, worst / worst not from scan_en
+     - +0.096 ns (scan_en)
+     - -1.867 ns (scan_en) / -0.166 ns
+   * - groute: overflow, setup after repair, worst / not from scan_en
+     - 0, -0.109 ns
+     - 0 after 15 extra iterations, -0.405 ns / +0.080 ns
+   * - droute: iterations to no violation
+     - 6
+     - 8
+   * - eco / eco2: setup before repair (extracted), worst / not from scan_en
+     - -0.217 / +0.103 ns
+     - -0.817 / -0.490 ns, -1.015 / -0.058 ns
+   * - antenna / antenna2: nets before repair, diodes of the first pass
+     - 1,289 / 40, 6,721 / 256
+     - 1,190 / 35, 5,746 / 177
+   * - eco3: setup before repair, worst / not from scan_en
+     - +0.139 ns
+     - -0.952 / -0.065 ns
+   * - antenna3: nets before repair
+     - 6
+     - 1
+   * - trim, trim2, trim3: clk_core leaves late / early, cells added
+     - 14 / 78, 1 feed and 81 delay cells; 0 / 26, 26; 0 / 6, 6
+     - 8 / 65, 2 feeds and 65 delay cells; 0 / 167, 167; 0 / 64, 64
+   * - eco4: setup before repair, worst / not from scan_en
+     - +0.149 ns
+     - -1.047 / -0.066 ns
+   * - final: the flow's own antenna check
+     - 0 nets
+     - 1 net (``clknet_2_1_0_clk_core_tap_0_net``, at the input of a trim buffer); the sign-off antenna check was not run
+
+The scan_en paths are timed only in the flow's sessions, which leave the scan controls free
+and give scan_en the whole core period to every flop. The tree that the global stage builds for
+it before placement can only follow netlist order, and on this netlist the farthest flop sat
+17 buffers and 11.5 ns from the port at placement (8 buffers and 8.7 ns on the clean build of
+commit a987d4a). To flops of the other clocks the budget is the 12.4 ns crossing bound less
+the clk_core insertion that the port's budget carries, so these paths missed once the tree was
+built, and setup repair stopped on them (69 cells resized at the clock-tree stage against 143).
+The other paths read -0.058 ns before the second ECO round and -0.065 ns before the third, in
+the same view. Sign-off holds scan_en at 0 in func and at 1 in shift and does not time them. A
+scratch timing session on the eco database with the sign-off func constraints (slow corner,
+maximum-RC extraction) read +0.376 ns, but its clock arrivals were about 1.5 ns below the
+flow's for the same registers, which is not explained, so it gives no sign-off figure. A trial of the
+placement stage that takes the scan_en tree out and builds it again from the placed flops, with
+strong buffers only, gave 9.2 ns to the farthest flop; it was not put into the flow, since it
+would have meant the layout again from placement.
+
+On the final database the rtl check alone (``signoff run signoff/ring_switch.toml --only rtl``,
+one job, default draw) passed 6 of 6 items in 188 s, compared with scan_en and test_mode at 0,
+where every final netlist of the earlier synthesis had failed with this draw. No other check
+of the sign-off command and none of the own checks has been run on this layout. The flow's
+sessions read the paths not from scan_en at -0.066 ns before the fourth ECO round, with the
+scan controls free, so whether setup at sign-off holds is open, as are hold, electrical,
+clocks, antennas, DRC and LVS on this layout.

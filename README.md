@@ -17,24 +17,24 @@ green, met4 gold; the notch is hatched).
 
 The design is **not signed off**, and release 1.0 has not been made (see "Release" below).
 
-All figures in this section come from one `make signoff THREADS=14` run on commit 93ddaa1
-(RTL of commit 621bf37, unchanged since), recorded in runs/signoff.rst under "Global route
-without overflow, commit 93ddaa1". Its flow differs from that of the clean build of commit
-a987d4a (runs/signoff.rst, "Clean build, commit a987d4a", 4 h 23 min from an empty folder) in
-the global-route stage, which now routes without the pin access analysis and allows no
-overflow (commit 657ce04), and in the detailed-route wrapper, which also recovers from a net
-that the router leaves broken (commit 93ddaa1). Its build folder started with the stages from
-synthesis to shift of that clean build, whose keys these commits leave unchanged, so the run
-rebuilt the layout from the global route on (2 h 29 min), the GDS and the views, and ran
-`signoff run signoff/ring_switch.toml` in one piece (42 min) and the own checks, 3 h 17 min
-in all. Commits after
-93ddaa1 change only documents, signoff/pending and the recorded figures.
+All figures in this section and its table come from one `make signoff THREADS=14` run on
+commit 93ddaa1 (RTL of commit 621bf37, unchanged since), recorded in runs/signoff.rst under
+"Global route without overflow, commit 93ddaa1". That run rebuilt the layout from the global
+route on, on the earlier stages of the clean build of commit a987d4a, and ran
+`signoff run signoff/ring_switch.toml` in one piece (42 min) and the own checks, 3 h 17 min in
+all. The sign-off command gave SIGNOFF OPEN: 27 checks passed, and only rtl was open, on a
+"tool:" row whose verdict changed with the draw. Of the 16 steps of `make signoff`, 15 passed;
+the one failure was the own clock-tree check, on insertion delay at ss in every domain.
 
-The sign-off command gave SIGNOFF OPEN: 27 checks passed, and only rtl is open, a fault of the
-check that stands in signoff/pending with a reason that starts with "tool:". Of the 16 steps of
-`make signoff`, 15 passed, among them the own RTL match check that stands in for rtl. The one
-failure is the own clock-tree check, on insertion delay at ss in every domain. Skew is within
-0.6 ns in every domain at every corner, and the global route leaves no overflow.
+Since then synthesis reads the RTL flat, so that each flop carries its register's name
+(flow/synth_read.tcl, commit 0dba166). On the synthesized netlist alone the rtl check then
+passed with three draws, so the "tool:" row is removed from signoff/pending. The layout of
+that synthesis was built from an empty build folder in a fresh clone by
+`make THREADS=14 views` on commit 0dba166 (5 h 22 min from synthesis to the final database), and on its final netlist the rtl
+check passed, 6 of 6 items, with the default draw (188 s). `make signoff` has not yet been run on that layout: the layout took longer
+than this session allowed, so its sign-off run, and the figures of the table for it, are the
+next work (runs/signoff.rst, "Flat-read synthesis from an empty folder"). Commits after 0dba166
+change the own RTL proof, documents and signoff/pending, and no stage input.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -68,14 +68,11 @@ failure is the own clock-tree check, on insertion delay at ss in every domain. S
 ## Release
 
 Release 1.0 rests on one `make signoff` run from a clean checkout of the release commit, with
-`signoff run signoff/ring_switch.toml --release` on it if that run gives SIGNOFF PASS. The
-latest candidate is commit 93ddaa1, whose run is the one above (2 h 29 min of layout from the
-global route on, on the stages up to shift of the clean build of commit a987d4a, which was
-itself a fresh checkout with an empty build folder, 4 h 23 min). Its verdict is SIGNOFF OPEN,
-with 27 checks passed and rtl open on its "tool:" row (signoff/pending), and 15 of the 16
-steps of `make signoff` passed; the own clock-tree check failed on insertion delay at ss. So
-`--release` was not run and **1.0 is not signed off**: no release has been made. Every item in
-signoff/pending and under "Open" below stands against it.
+`signoff run signoff/ring_switch.toml --release` on it if that run gives SIGNOFF PASS and the
+own checks pass. The last full run, that of commit 93ddaa1 above, gave SIGNOFF OPEN, and the
+layout of the flat-read synthesis has not had its sign-off run yet, so `--release` was not run
+and **1.0 is not signed off**: no release has been made. Every item in signoff/pending and
+under "Open" below stands against it.
 
 ## RTL freeze
 
@@ -136,6 +133,13 @@ Closed:
   routes without it, with up to 50 rip-up iterations, and stops on any overflow: the run
   above routed with none, both before and after the stage's repair.
 
+- The sign-off rtl check (pending the full run): its verdict on the earlier netlists changed with the draw, because
+  172 flops were named after a port or alias wire rather than their register. Synthesis now
+  reads the RTL flat (flow/synth_read.tcl), and the check passed on the synthesized netlist with
+  the default draw and seeds 3 and 4, and with the default draw on the final netlist of the layout
+  built from it (runs/signoff.rst, "Synthesis read flat"). A full sign-off run on that layout
+  has not been made yet.
+
 Also closed, on the run above: setup and hold in both modes at all three corners, electrical
 limits at every corner, clock-pin slew and the port-register windows in both modes, antennas,
 routing with no violation, DRC, LVS, static IR drop, crossings, and the die area on the
@@ -147,38 +151,34 @@ at every corner on the sign-off extraction (clk_core 0.56 ns at ss, from 0.82 ns
 commit c13abc8).
 
 Open:
-- The sign-off rtl check gives a different verdict on the same inputs with another draw
-  (signoff/pending, reason "tool:"). On the final netlist of commit c13abc8, signoff 1.6d gave
-  10,852 registers different with its default draw and passed 6 of 6 items with `--seed 2`,
-  and the run above repeats the default draw's result. Both draws, run again alone on the
-  final netlist of commit 3f5cd98, gave the same two verdicts (291 s and 385 s). The flow's
-  synthesized netlist, checked alone, fails the same way with the default draw and seeds 3 to
-  5 and passes with seed 2, so no layout stage causes it; 172 of its flops are named after
-  another wire of the same signal (a port or an alias) rather than the register. Netlists of
-  the same RTL from a plain Yosys script that names each flop after its register before
-  mapping, as the check's help advises, passed with every draw tried (runs/signoff.rst, "The rtl check and the synthesized
-  netlist"). Three trials inside the flow's synthesis (the rename just before flop mapping,
-  flattening at canonicalization, an attribute on register wires) did not give the register
-  names, so how to take it into
-  the flow is still open; it needs a new layout from synthesis on, which has not been started. Our own stand-in
-  (`make check-rtl-match`, scripts/rtl_match.sh) proves the synthesized netlist equal to the
-  RTL, register by register, and its planted fault fails on the one register it breaks. Its
-  induction has no reset base case (points are shown to stay equal once equal for four
-  cycles), it does not compare clock pins, and it judges the synthesized netlist, not the
-  final one; the sign-off equiv check covers the step from the synthesized to the final
-  netlist.
+- The own RTL proof (`make check-rtl-match`, scripts/rtl_match.sh) leaves 7 of 25,541 points
+  unproved on the flat-read synthesized netlist: the top pointer bits of the camera FIFOs of
+  u_cam1 and u_cam2, whose induction fails at four and six steps while the same logic of
+  u_cam0 and u_cam3 is proved. Its planted fault cannot be shown while the good netlist fails,
+  so that step fails too (signoff/pending, rows "rtl-match"). On the netlist of the earlier
+  synthesis the same proof passes (25,543 of 25,543 points). The cause is not found. The
+  proof's induction has no reset base case, it does not compare clock pins, and it judges the
+  synthesized netlist, not the final one.
+- Scan enable in the flow's own timing: the flow times scan_en with the scan controls free,
+  and the tree that the global stage builds for it before placement follows netlist order. On
+  the flat-read netlist its farthest flop sat 17 buffers and 11.5 ns from the port at
+  placement (8 buffers and 8.7 ns on the earlier netlist), and the paths from scan_en to flops
+  of the other clocks stayed about 1 ns short in the flow's sessions from the clock tree on,
+  where setup repair stopped on them. Sign-off holds scan_en constant in both modes, so it
+  does not time these paths, but the flow's repair of other paths suffers (runs/signoff.rst,
+  "Flat-read synthesis from an empty folder"). A rebuild of the tree by location at placement,
+  with strong buffers only, gave 9.2 ns on a trial and is not in the flow.
 - Insertion delay: no domain meets 3.5 ns at the slow corner (5.49 to 5.92 ns on the sign-off
-  extraction), since the stages above the taps drive 300 to 900 um arms at 0.5 to 1.0 ns each
+  extraction of the run of commit 93ddaa1), since the stages above the taps drive 300 to 900 um arms at 0.5 to 1.0 ns each
   and the far registers lie 3.7 mm from the clk_core pin (runs/clock_tree.rst). At tt and ff
-  every domain is under 3.5 ns. This is the one failing step of `make signoff`.
-- Skew margin: clk_core's 0.56 ns at ss leaves 0.04 ns (0.02 ns on the run of commit
-  a987d4a), because each skew-trim round moves sibling leaves by a few tens of picoseconds that
-  the round itself cannot see.
-- Setup margin: +0.153 ns at ss, against +0.299 ns on the layout of commit a987d4a; the worst
-  path now runs from a descriptor SRAM read-data register to the pipeline's p4 record
-  (runs/signoff.rst, "Global route without overflow, commit 93ddaa1").
-- No release has been made. The sign-off command gives SIGNOFF OPEN (rtl), so `--release`
-  cannot pass until the rtl check is settled.
+  every domain is under 3.5 ns (signoff/pending, row "clock-tree").
+- Skew margin: clk_core's 0.56 ns at ss on the run of commit 93ddaa1 leaves 0.04 ns, because
+  each skew-trim round moves sibling leaves by a few tens of picoseconds that the round itself
+  cannot see.
+- Setup margin: +0.153 ns at ss on the run of commit 93ddaa1. On the flat-read layout the
+  flow's own sessions read the descriptor read-data paths at -0.065 ns before the third ECO
+  round (scan controls free); the sign-off figure is not measured yet.
+- No release has been made (see "Release").
 - Metal fill is left to the chip: the stream's layer map puts fill on the wrong layers.
 - The cell count is more than twice the estimate, because storage is in flops and the reorder
   depth is the planned 16.
