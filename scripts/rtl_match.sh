@@ -464,13 +464,75 @@ simple_pass simple2 2 "$build/simple.il" "$build/simple2.il" "$build/simple/unpr
 # model, because a cone that reads both a proven point and the RTL net behind it would otherwise
 # see two unrelated values. The clock gates and SRAMs have no SAT model, and their outputs stay
 # free.
+#
+# A proven point on a net that no register drives (a port of a submodule that the netlist kept
+# as a net name, such as a clock gate's enable) would cut the cone there and leave the netlist
+# side reading a free value where the RTL side computes it from registers. Such cells are
+# removed before the induction, each net then carrying its RTL logic on both sides, so the
+# cones stop only at register points. They count as proven, which they are.
 sed 's|^|equiv/|' "$build/simple2/unproved.txt" > "$build/induct.sel"
+python3 - "$build/netlist.v" "$build/simple2.il" "$build/induct.sel" "$build/twins.txt" \
+    "$build/fsm_wires.txt" "$build/induct_cut.sel" <<'EOF' || fail "the proven points on other nets were not listed"
+import re
+import sys
+
+netlist, design, open_file, twins_file, words_file, target = sys.argv[1:]
+text = open(netlist).read()
+# Register outputs: the Q nets of the netlist's flops and latches, the RTL twins and state words
+registers = set()
+cell = re.compile(r"^  sky130_fd_sc_hd__(?:e?df|sdf|dl)\w* \S+ +\((.*?)\);$", re.M | re.S)
+pin = re.compile(r"\.(Q|Q_N)\((\\\S+ |[^()]*)\)")
+for instance in cell.finditer(text):
+    for _, net in pin.findall(instance.group(1)):
+        registers.add(net.strip().lstrip("\\"))
+for name in (twins_file, twins_file + ".aliases"):
+    for line in open(name):
+        registers.update(line.split())
+for line in open(words_file):
+    registers.add(line.split()[0])
+if not registers:
+    sys.exit("rtl_match: no register found in the netlist")
+open_points = {line.strip().split("/", 1)[1] for line in open(open_file) if line.strip()}
+
+lines = open(design).read().split("\n")
+top = lines.index("module \\equiv")
+end = lines.index("end", top)
+chosen = []
+name = pins = None
+for line in lines[top:end]:
+    fields = line.split()
+    if fields[:2] == ["cell", "$equiv"]:
+        name, pins = fields[2], {}
+    elif name and fields[:1] == ["connect"]:
+        pins[fields[1]] = " ".join(fields[2:])
+    elif name and fields == ["end"]:
+        wire = pins.get("\\Y", "")
+        base = re.sub(r" \[\d+\]$", "", wire).lstrip("\\")
+        if (pins.get("\\A") is not None and pins.get("\\A") == pins.get("\\B")
+                and name not in open_points and wire.startswith("\\") and base not in registers):
+            chosen.append(name)
+        name = None
+with open(target, "w") as selection:
+    selection.writelines(f"equiv/{name}\n" for name in chosen)
+print(f"rtl_match: {len(chosen)} proven points on nets that no register drives taken out of the induction")
+EOF
+cut_lines=""
+if [ -s "$build/induct_cut.sel" ]; then
+    cut_lines="select -read $build/induct_cut.sel
+select -set cut %
+select -clear
+select -assert-count $(wc -l < "$build/induct_cut.sel") @cut
+cd equiv
+equiv_remove @cut
+cd .."
+fi
 cat > "$build/induct.ys" <<EOF
 read_rtlil $build/simple2.il
 select -read $build/induct.sel
 select -set open %
 select -clear
 select -assert-count $(wc -l < "$build/induct.sel") @open
+$cut_lines
 cd equiv
 select -set cone @open %ci1 %ci*:-\$equiv
 select -set cone @cone %ci1:+\$equiv[Y] @cone %u
@@ -521,6 +583,8 @@ unpaired = sorted(set(registers) - paired)
 points, proved_start, _ = status("status_start.log")
 swept, proved_sweep, _ = status("status_sweep.log")
 final, proved, unproved = status("status.log")
+removed = len(open(f"{build}/induct_cut.sel").read().split())
+final, proved = final + removed, proved + removed
 twins = sum(1 for line in open(f"{build}/unproved_sweep.txt") if line.startswith("$rtl_match$twin$"))
 proved_simple = len(open(f"{build}/simple/proved.txt").read().split())
 proved_simple2 = len(open(f"{build}/simple2/proved.txt").read().split())
