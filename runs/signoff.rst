@@ -833,7 +833,39 @@ alias name its register's name as well (3,724 flops) left the same 7 and slowed 
 was not kept. The netlist of the earlier synthesis still passes with the new proof (25,543 of
 25,543 points). The cause of the 7 is not found; the sign-off rtl check passes on the same
 netlist with three draws, and the proof's planted fault cannot be shown while its good
-netlist fails, so both own steps stand as misses.
+netlist fails, so both own steps stood as misses.
+
+The cause was in the induction's model, not in the netlist. The model holds the open points'
+input cones up to the proven points, and a proven point's cell stays in the model with its
+RTL side outside it. In ``u_cam1`` and ``u_cam2`` the netlist computes the top pointer bit from
+a net that kept the name of a clock gate's enable port
+(``u_cam1.u_pixel_writer.gen_entry[7].u_entry_gate.enable``), a proven point, so the netlist
+side read a free value there while the RTL side computed the same enable from the pointer
+registers; in ``u_cam0`` and ``u_cam3`` ABC's net for it had no name. On the 111 open points of
+a scratch copy, taking that one proven cell out made the two ``u_cam1`` points provable. The
+proof now takes out every proven point on a net that no register drives before the induction
+(commit d384342), so its cones stop only at register points; such a point is proven and is
+counted so. Results of ``scripts/rtl_match.sh`` at four processes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - points proved
+     - proven points taken out
+     - induction
+   * - flat-read synthesis (build of commit 0dba166)
+     - 25,541 of 25,541
+     - 3,075
+     - 35 s, 111 points
+   * - the same with the planted fault (``u_policer.access_index[0]``)
+     - 25,540 of 25,541, the faulty register named
+     - 3,075
+     - 30 s
+   * - earlier synthesis (build of commit 93ddaa1)
+     - 25,543 of 25,543
+     - 3,015
+     - 42 s, 323 points
 
 Flat-read synthesis from an empty folder
 ----------------------------------------

@@ -140,6 +140,16 @@ Closed:
   built from it (runs/signoff.rst, "Synthesis read flat"). A full sign-off run on that layout
   has not been made yet.
 
+- The own RTL proof on the flat-read netlist: it had left 7 of 25,541 points unproved, the top
+  pointer bits of the camera FIFOs of u_cam1 and u_cam2. Its induction cut the cones at every
+  proven point, and there the netlist read a net named after a clock gate's enable port that
+  the RTL side computed from the pointer registers. Proven points on nets that no register
+  drives are now taken out before the induction (commit d384342): 25,541 of 25,541 points on
+  the flat-read synthesized netlist, 25,543 of 25,543 on the earlier one, and the planted fault
+  still named (runs/signoff.rst, "Synthesis read flat"). The proof's induction has no reset
+  base case, it does not compare clock pins, and it judges the synthesized netlist, not the
+  final one.
+
 Also closed, on the run above: setup and hold in both modes at all three corners, electrical
 limits at every corner, clock-pin slew and the port-register windows in both modes, antennas,
 routing with no violation, DRC, LVS, static IR drop, crossings, and the die area on the
@@ -151,14 +161,6 @@ at every corner on the sign-off extraction (clk_core 0.56 ns at ss, from 0.82 ns
 commit c13abc8).
 
 Open:
-- The own RTL proof (`make check-rtl-match`, scripts/rtl_match.sh) leaves 7 of 25,541 points
-  unproved on the flat-read synthesized netlist: the top pointer bits of the camera FIFOs of
-  u_cam1 and u_cam2, whose induction fails at four and six steps while the same logic of
-  u_cam0 and u_cam3 is proved. Its planted fault cannot be shown while the good netlist fails,
-  so that step fails too (signoff/pending, rows "rtl-match"). On the netlist of the earlier
-  synthesis the same proof passes (25,543 of 25,543 points). The cause is not found. The
-  proof's induction has no reset base case, it does not compare clock pins, and it judges the
-  synthesized netlist, not the final one.
 - Scan enable in the flow's own timing: the flow times scan_en with the scan controls free,
   and the tree that the global stage builds for it before placement follows netlist order. On
   the flat-read netlist its farthest flop sat 17 buffers and 11.5 ns from the port at
