@@ -38,7 +38,7 @@ $(VIEWS) &: $(FLOW_BUILD)/views/key
 # that it ran with. Each layout stage therefore runs at the count that built the recorded
 # layout, whatever THREADS is; THREADS sets the sign-off command, the own checks and the views.
 STAGE_THREADS_8 := synth floorplan macros pins taps grid scan global place
-STAGE_THREADS_12 := cts shift groute droute eco antenna ties eco2 antenna2 eco3 antenna3 leaves
+STAGE_THREADS_12 := cts shift groute droute eco antenna ties eco2 antenna2 eco3 antenna3 leaves eco5 antenna5
 STAGE_THREADS_7 := trim trim2 trim3 eco4 antenna4
 STAGE_THREADS_14 := final
 stage_threads = $(strip $(if $(filter $(1),$(STAGE_THREADS_8)),8,$(if $(filter $(1),$(STAGE_THREADS_12)),12,\
@@ -111,12 +111,14 @@ $(eval $(call stage,trim2,$(call stage_odb,trim),flow/trim.tcl flow/trim_list.tc
 $(eval $(call stage,trim3,$(call stage_odb,trim2),flow/trim.tcl flow/trim_list.tcl flow/extract.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
 $(eval $(call stage,eco4,$(call stage_odb,trim3),flow/eco.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl flow/extract.tcl))
 $(eval $(call stage,antenna4,$(call stage_odb,eco4),flow/antenna.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
-$(eval $(call stage,final,$(call stage_odb,antenna4),flow/tree.tcl))
+$(eval $(call stage,eco5,$(call stage_odb,antenna4),flow/tree.tcl flow/route.tcl flow/route_session.tcl flow/extract.tcl))
+$(eval $(call stage,antenna5,$(call stage_odb,eco5),flow/antenna.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
+$(eval $(call stage,final,$(call stage_odb,antenna5),flow/tree.tcl))
 
 floorplan: $(call stage_odb,scan)
 place: $(call stage_odb,place)
 cts: $(call stage_odb,cts)
-route: $(call stage_odb,antenna4)
+route: $(call stage_odb,antenna5)
 
 # GDS
 # KLayout streams the final DEF with the cells' and SRAMs' layouts. Its technology file names
