@@ -24,9 +24,11 @@ puts "clock_tree_port_sinks: diode beside [$root getName] on [$port_net getName]
 write_db $::env(DIODE_ODB)
 
 # REGISTER ON THE PORT NET
+# The flat-read synthesis names the APB read-data registers after the top-level port
+# (apb_rdata[31]$_DFFE_PN0P_), the earlier one after the register in u_apb_regs.
 set flop ""
 foreach inst [$block getInsts] {
-    if {[string match u_apb_regs.apb_rdata* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    if {[string match *apb_rdata* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
         set flop $inst
         break
     }
