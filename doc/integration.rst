@@ -53,11 +53,12 @@ arrival at the port registers, so the chip's side of each interface must allow
 for that delay.
 
 The insertion delay was measured on the final database of the sign-off run of
-commit 93ddaa1 (the layout rebuilt from the global route on, runs/signoff.rst),
-with that run's extraction at each corner (``make check-clock-tree``). The figures are the latest and mean late rising arrival
-at the register and SRAM clock pins of each domain, in ns. Every domain misses
-3.5 ns at ss_100C_1v60. Every domain meets the skew target at every corner (at most
-0.56 ns, in clk_core at ss).
+commit e86a3df (runs/signoff.rst, "Sign-off of the flat-read layout, commit
+e86a3df"), with that run's extraction at each corner (``make check-clock-tree``).
+The figures are the latest and mean late rising arrival at the register and
+SRAM clock pins of each domain, in ns. Every domain misses 3.5 ns at
+ss_100C_1v60, and ``clk_core`` misses it at tt_025C_1v80 as well. Every domain
+meets the skew target at every corner except ``clk_core`` at ss (0.67 ns).
 
 .. list-table::
    :header-rows: 1
@@ -68,29 +69,29 @@ at the register and SRAM clock pins of each domain, in ns. Every domain misses
      - tt_025C_1v80 latest / mean
      - ff_n40C_1v95 latest / mean
    * - ``clk_core``
-     - 5.92 / 5.58
-     - 3.34 / 3.11
-     - 2.16 / 2.03
+     - 6.21 / 5.81
+     - 3.52 / 3.25
+     - 2.27 / 2.11
    * - ``clk_rxa``
-     - 5.58 / 5.54
-     - 3.12 / 3.07
-     - 2.05 / 2.01
+     - 5.59 / 5.51
+     - 3.16 / 3.12
+     - 2.10 / 2.07
    * - ``clk_rxb``
-     - 5.84 / 5.78
-     - 3.27 / 3.21
-     - 2.14 / 2.09
+     - 5.71 / 5.53
+     - 3.27 / 3.13
+     - 2.15 / 2.07
    * - ``clk_pix``
-     - 5.92 / 5.68
-     - 3.31 / 3.18
-     - 2.17 / 2.09
+     - 5.76 / 5.55
+     - 3.27 / 3.16
+     - 2.18 / 2.10
    * - ``pclk``
-     - 5.49 / 5.44
-     - 3.16 / 3.13
-     - 2.10 / 2.08
+     - 5.41 / 5.38
+     - 3.16 / 3.14
+     - 2.11 / 2.10
 
-The domain means lie within 0.34 ns of each other at ss and 0.13 ns at tt,
-which keeps the shift-mode port registers of all five domains within a 0.28 ns
-window around their common mean (sign-off ``clocks``, limit 1.2 ns, run of commit 93ddaa1).
+The domain means lie within 0.43 ns of each other at ss and 0.13 ns at tt,
+which keeps the shift-mode port registers of all five domains within a 0.42 ns
+window around their common mean (sign-off ``clocks``, limit 1.2 ns, run of commit e86a3df).
 
 
 Resets
@@ -162,9 +163,9 @@ The specification's limit of 3% static drop per rail covers the whole path
 from the chip's supply to our cells, because the drops of the two levels add.
 The block's own drop, from the feed points down, is measured by the sign-off
 run at the typical corner, with each SRAM at its Liberty power plus 4 mW. In
-the sign-off run of commit 93ddaa1 it was 0.57% on VDD (10.2 mV) and 0.63% on
-VSS (11.4 mV) at 171.9 mW, so the chip's met5 grid must keep its own drop to the
-feed points within 2.4% of the supply on each rail.
+the sign-off run of commit e86a3df it was 0.84% on VDD (15.0 mV, at a clk_core
+tree buffer) and 0.63% on VSS (11.4 mV) at 171.1 mW, so the chip's met5 grid must
+keep its own drop to the feed points within 2.1% of the supply on each rail.
 
 
 Scan

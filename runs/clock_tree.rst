@@ -727,3 +727,14 @@ feed and 81, 26 and 6 delay cells. On its own extraction clk_core reads 5.918 / 
 ns of insertion and 0.558 / 0.359 / 0.227 ns of skew at ss / tt / ff, clk_pix 0.548 / 0.272 /
 0.166 ns of skew, the other domains at most 0.138 ns; the failure at ss is on insertion alone
 (5.49 to 5.92 ns), and the clk_core skew margin is 0.04 ns.
+
+The ``make signoff`` run of commit e86a3df (runs/signoff.rst, "Sign-off of the flat-read
+layout, commit e86a3df") is on the layout of the flat-read synthesis, built from an empty
+folder with this flow. Its three trim rounds found 8 late and 65 early clk_core leaves and
+added two feeds and 65, 167 and 64 delay cells. On its own extraction clk_core reads 6.211 /
+3.517 / 2.271 ns of insertion and 0.672 / 0.427 / 0.263 ns of skew at ss / tt / ff, clk_pix
+0.388 / 0.220 / 0.148 ns of skew, the other domains at most 0.232 ns. The check fails on
+insertion at ss in every domain, on clk_core's insertion at tt and on clk_core's skew at ss:
+the eight late leaves of tap 11 stand 700 um from the feed that the first round gave them,
+which moved them by only 0.01 to 0.03 ns, and the earliest leaf fell 0.12 ns below the third
+round's bound after that round's cells went in.

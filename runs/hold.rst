@@ -405,3 +405,30 @@ all binding at ff). From the report::
     shift  ss_100C_1v60     0.35         0  u_reset_apb.stage2_q$_DFF_PN0_/RESET_B (rst_apb_n)
     shift  tt_025C_1v80     0.07         0  u_reset_apb.stage2_q$_DFF_PN0_/RESET_B (rst_apb_n)
     shift  ff_n40C_1v95    0.023         0  u_reset_apb.stage2_q$_DFF_PN0_/RESET_B (rst_apb_n)
+
+
+Run of commit e86a3df
+---------------------
+
+The hold report of the ``make signoff`` run on commit e86a3df (runs/signoff.rst, "Sign-off of
+the flat-read layout, commit e86a3df"), a step of that run, on the layout of the flat-read
+synthesis: func +0.273 / +0.122 / +0.053 ns and shift +0.228 / +0.122 / +0.053 ns at ss / tt /
+ff, the sign-off figures, no violating endpoint, SRAM-launched paths +5.797 / +6.039 / +6.234
+ns (estimates), and 1,828 hold buffers (18,298 um2 of 1,244,921 um2 standard-cell area,
+1.47%). The worst hold at tt and ff is a scan path into ``storage[15][53]`` of lane B's transit
+buffer, whose leaf is among the latest clk_core leaves. From the report::
+
+    mode   corner          worst violating  worst endpoint (startpoint)
+    func   ss_100C_1v60    0.273         0  u_cam3.u_packet_builder.gen_buffer[1].gen_word[3].stored[17]$_DFF_P_/SCD (scan_in[2])
+    func   tt_025C_1v80    0.122         0  u_crossbar.u_lane_b.u_transit.storage[15][53]$_DFFE_PP_/SCD (...storage[8][38]$_DFFE_PP_/Q)
+    func   ff_n40C_1v95    0.053         0  u_crossbar.u_lane_b.u_transit.storage[15][53]$_DFFE_PP_/SCD (...storage[8][38]$_DFFE_PP_/Q)
+    shift  ss_100C_1v60    0.228         0  u_cam3.u_packet_builder.gen_buffer[1].gen_word[3].stored[17]$_DFF_P_/SCD (scan_in[2])
+    shift  tt_025C_1v80    0.122         0  u_crossbar.u_lane_b.u_transit.storage[15][53]$_DFFE_PP_/SCD (...storage[8][38]$_DFFE_PP_/Q)
+    shift  ff_n40C_1v95    0.053         0  u_crossbar.u_lane_b.u_transit.storage[15][53]$_DFFE_PP_/SCD (...storage[8][38]$_DFFE_PP_/Q)
+
+    stage    repair      binding              buffers  area_um2  share_%
+    cts      func        all                     1813     18147     1.46
+    eco      func        all                       10       100     0.01
+    eco4     func        all                        1        10     0.00
+    shift    shift       all                        4        40     0.00
+    all      -           all                     1828     18298     1.47

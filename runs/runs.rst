@@ -273,3 +273,27 @@ otherwise, and the scan controls free.
      - 0 after every route stage
      - not measured (no sign-off run)
      - signoff.rst ("Synthesis read flat", "Flat-read synthesis from an empty folder")
+
+   * - flat-read layout, first sign-off run
+     - commit 621bf37 RTL, flow of commit 0dba166
+     - ``make signoff`` on commit be03ccf (views only, sign-off command 2,864 s): SIGNOFF FAIL
+       on slack, electrical and antenna
+     - -0.070 at sign-off (3 endpoints)
+     - -0.119 at sign-off
+     - +0.053 at sign-off (ff)
+     - 0
+     - 0 router violations; 1 antenna net at sign-off
+     - 1,244,921 (sign-off placement)
+     - signoff.rst ("Sign-off of the flat-read layout, commit e86a3df")
+
+   * - flat-read layout, last ECO round in the sign-off view
+     - commit 621bf37 RTL, flow of commit e86a3df (eco5, antenna5)
+     - sign-off (``make signoff`` on commit e86a3df from antenna5 on, 1,037 s of layout and
+       views, sign-off command 2,817 s): SIGNOFF PASS, own clock-tree check failed
+     - eco5 session (sign-off view): -0.066 before, +0.059 after; +0.054 at sign-off
+     - -0.105 before eco5; 0 at sign-off
+     - +0.053 at sign-off (ff, func and shift); 1,828 hold buffers (1.47%)
+     - 0
+     - 0 after every route stage
+     - 1,244,921 (sign-off placement)
+     - signoff.rst ("Sign-off of the flat-read layout, commit e86a3df")

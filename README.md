@@ -18,23 +18,18 @@ green, met4 gold; the notch is hatched).
 The design is **not signed off**, and release 1.0 has not been made (see "Release" below).
 
 All figures in this section and its table come from one `make signoff THREADS=14` run on
-commit 93ddaa1 (RTL of commit 621bf37, unchanged since), recorded in runs/signoff.rst under
-"Global route without overflow, commit 93ddaa1". That run rebuilt the layout from the global
-route on, on the earlier stages of the clean build of commit a987d4a, and ran
-`signoff run signoff/ring_switch.toml` in one piece (42 min) and the own checks, 3 h 17 min in
-all. The sign-off command gave SIGNOFF OPEN: 27 checks passed, and only rtl was open, on a
-"tool:" row whose verdict changed with the draw. Of the 16 steps of `make signoff`, 15 passed;
-the one failure was the own clock-tree check, on insertion delay at ss in every domain.
-
-Since then synthesis reads the RTL flat, so that each flop carries its register's name
-(flow/synth_read.tcl, commit 0dba166). On the synthesized netlist alone the rtl check then
-passed with three draws, so the "tool:" row is removed from signoff/pending. The layout of
-that synthesis was built from an empty build folder in a fresh clone by
-`make THREADS=14 views` on commit 0dba166 (5 h 22 min from synthesis to the final database), and on its final netlist the rtl
-check passed, 6 of 6 items, with the default draw (188 s). `make signoff` has not yet been run on that layout: the layout took longer
-than this session allowed, so its sign-off run, and the figures of the table for it, are the
-next work (runs/signoff.rst, "Flat-read synthesis from an empty folder"). Commits after 0dba166
-change the own RTL proof, documents and signoff/pending, and no stage input.
+commit e86a3df, recorded in runs/signoff.rst under "Sign-off of the flat-read layout, commit
+e86a3df". Its layout is that of the flat-read synthesis (flow/synth_read.tcl, commit 0dba166),
+built from an empty build folder in a fresh clone up to the fourth antenna round; the run built
+the new last ECO round's antenna stage, the final database and the views (1,037 s) and ran
+`signoff run signoff/ring_switch.toml` in one piece (2,817 s) and the own checks, about 68
+minutes in all. The sign-off command gave **SIGNOFF PASS**: 28 checks passed, and lock,
+frozen, rebuilt, levels, faults and record are not applicable. Of the 16 steps of
+`make signoff`, 14 passed. The own clock-tree check failed, on insertion delay at ss in every
+domain, on clk_core's insertion at tt (3.517 ns) and on clk_core's skew at ss (0.672 ns). Its
+planted-fault step failed because the fault case looked for a register under the earlier
+synthesis's name; with that fixed (commit d5b6a75) it passed in the same folder. Commits after
+e86a3df change that fault case and documents, and no stage input.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -43,36 +38,38 @@ change the own RTL proof, documents and signoff/pending, and no stage input.
 | bench runs passing | 12 of 12 | 12 of 12 (19 of 19 items) | same |
 | coverage | 90% of lines and branches | 98.3% of lines, 95.7% of branches | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | sign-off `mutants` |
-| standard cells | about 37,000 (ceiling 74,000) | 85,114 synthesized, 110,249 placed | sign-off `size` |
-| setup, func, ss_100C_1v60 | met | +0.153 ns | sign-off `slack` |
-| hold, func | met at every corner | +0.391 / +0.163 / +0.064 ns at ss / tt / ff, removal included | sign-off `slack` |
-| hold, shift | met at every corner | +0.350 / +0.070 / +0.023 ns at ss / tt / ff, removal included | sign-off `slack` |
-| recovery and removal | met | removal +0.023 ns (shift, ff, `rst_apb_n`) | sign-off `slack` |
-| hold and removal, per mode | met at every corner | func +0.391 / +0.163 / +0.064 ns, shift +0.350 / +0.070 / +0.023 ns at ss / tt / ff, removal included | `make hold-report` on the sign-off extraction (runs/hold.rst) |
-| hold buffers | under 8% of cell area | 1.66% (2,046 buffers, 20,480 um2) | `make check-hold-buffers` |
-| clock-pin slew at tt | 150 ps | 124 ps, no pin over | sign-off `clocks` |
-| port-register window, func | 0.5 ns (pclk 0.6) | 0.25 ns clk_core, 0.29 ns clk_pix, at most 0.09 ns in the others (ss) | sign-off `clocks` |
-| port-register window, shift | 1.2 ns | 0.28 ns | sign-off `clocks` |
-| clock skew | 0.6 ns | clk_core 0.56 / 0.36 / 0.23 ns, clk_pix 0.55 / 0.27 / 0.17 ns at ss / tt / ff; others at most 0.14 ns | `make check-clock-tree` on the sign-off extraction |
-| clock insertion | 3.5 ns | 5.49 to 5.92 ns at ss (miss), 3.1 to 3.3 ns at tt, 2.0 to 2.2 ns at ff | same |
+| standard cells | about 37,000 (ceiling 74,000) | 85,199 synthesized, 107,867 placed (80,029 without buffers and ties) | sign-off `size`, `placement` |
+| setup, func, ss_100C_1v60 | met | +0.054 ns | sign-off `slack` |
+| hold, func | met at every corner | +0.273 / +0.122 / +0.053 ns at ss / tt / ff | sign-off `slack` |
+| hold, shift | met at every corner | +0.228 / +0.122 / +0.053 ns at ss / tt / ff | sign-off `slack` |
+| recovery and removal | met | recovery +6.47 ns (func, ss); removal +0.126 ns (shift, ff, `rst_apb_n`) | sign-off `slack` |
+| hold and removal, per mode | met at every corner | func +0.273 / +0.122 / +0.053 ns, shift +0.228 / +0.122 / +0.053 ns at ss / tt / ff; SRAM-launched +5.797 ns or more (estimates) | `make hold-report` on the sign-off extraction (runs/hold.rst) |
+| hold buffers | under 8% of cell area | 1.47% (1,828 buffers, 18,298 um2 of 1,244,921 um2) | `make hold-report`, `make check-hold-buffers` |
+| clock-pin slew at tt | 150 ps | 132 ps, no pin over | sign-off `clocks` |
+| port-register window, func | 0.5 ns (pclk 0.6) | 0.22 ns clk_core, 0.12 ns clk_pix, at most 0.14 ns in the others (ss) | sign-off `clocks` |
+| port-register window, shift | 1.2 ns | 0.42 ns (ss) | sign-off `clocks` |
+| clock skew | 0.6 ns | clk_core 0.672 (miss) / 0.427 / 0.263 ns, clk_pix 0.388 / 0.220 / 0.148 ns at ss / tt / ff; others at most 0.232 ns | `make check-clock-tree` on the sign-off extraction |
+| clock insertion | 3.5 ns | 5.41 to 6.21 ns at ss (miss), 3.16 to 3.52 ns at tt (clk_core 3.517, miss), 2.10 to 2.27 ns at ff | same |
 | electrical | no slew, capacitance or fanout miss | none at any corner in either mode | sign-off `electrical` |
-| global-route overflow | none before detailed routing | 0 on both routes of the stage (148 on the run of commit a987d4a) | global-route stage |
+| global-route overflow | none before detailed routing | 0 on both routes of the stage, after 15 extra iterations | global-route stage (runs/signoff.rst) |
 | detailed-route violations | none | 0 after every route stage | route stages, sign-off `routing` |
 | antennas | none | 0 | sign-off `antenna` |
-| static IR drop | 3% per rail | 0.57% VDD, 0.63% VSS | sign-off `ir` |
+| static IR drop | 3% per rail | 0.84% VDD, 0.63% VSS | sign-off `ir` |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
 | scan chains | 8, shift through each | 8 of 2,796 to 2,797 flops, pass | `make check-scan-shift` |
-| power | | 171.9 mW at tt on the bench workload | sign-off `power` |
+| RTL against synthesized netlist | every point proved | 25,541 of 25,541 (own Yosys proof), and the sign-off rtl check, 6 of 6 items | `make check-rtl-match`, sign-off `rtl` |
+| power | | 171.1 mW at tt on the bench workload | sign-off `power` |
 | die area | freeze box, 7.679 mm2 | 7.679 mm2 (3,278.88 by 2,341.92 um) | sign-off `goals` |
 
 ## Release
 
 Release 1.0 rests on one `make signoff` run from a clean checkout of the release commit, with
 `signoff run signoff/ring_switch.toml --release` on it if that run gives SIGNOFF PASS and the
-own checks pass. The last full run, that of commit 93ddaa1 above, gave SIGNOFF OPEN, and the
-layout of the flat-read synthesis has not had its sign-off run yet, so `--release` was not run
-and **1.0 is not signed off**: no release has been made. Every item in signoff/pending and
-under "Open" below stands against it.
+own checks pass. The last full run, that of commit e86a3df above, gave SIGNOFF PASS, but the
+own clock-tree check failed on insertion delay and on clk_core's skew, and that run's layout
+stages up to eco5 came from an earlier build in the same clone, not from a clean checkout. So
+`--release` was not run and **1.0 is not signed off**: no release has been made. Every item in
+signoff/pending and under "Open" below stands against it.
 
 ## RTL freeze
 
@@ -114,8 +111,8 @@ Closed:
 - Own checks in `make signoff`, each rejecting a faulty input of its own: floorplan and scan
   targets, four-state reset simulation, scan shift through all chains, hold-buffer area,
   insertion delay and skew per domain at three corners, IR feed points, and the match of the
-  RTL and the synthesized netlist (Yosys equivalence, 25,537 of 25,537 points proved in
-  262 s on the run above). The hold report
+  RTL and the synthesized netlist (Yosys equivalence, 25,541 of 25,541 points proved in
+  302 s on the run above). The hold report
   (`make hold-report`) gives hold per mode and corner and the hold buffers by stage. It had
   read two port paths up to 43 ps below the sign-off figures, because it read the constraints
   before the parasitics and so chose another reference register for the port budgets; since
@@ -124,21 +121,30 @@ Closed:
 
 - `make signoff` from a fresh checkout with an empty build folder, end to end in one piece
   (4 h 23 min, commit a987d4a). Each layout stage runs at a fixed thread count, so that the run rebuilt the
-  recorded layout.
+  recorded layout. The layout of the current flow was built from an empty folder up to the
+  fourth antenna round (commit 0dba166, 5 h 22 min), and its last stages and sign-off by the
+  run above; no single run has yet gone from an empty folder to sign-off on the current flow.
 
 - Global-route overflow: the global-route stage had left 148 one-track overflows (64 of its 75
   congested gcells along the top edge of the south data SRAMs), because the pin access
   analysis before the route made the global router put those SRAMs' top pins in the gcell
   inside the macro (runs/routing.rst, "Access points of the data SRAMs' pins"). The stage now
-  routes without it, with up to 50 rip-up iterations, and stops on any overflow: the run
+  routes without it, with up to 50 rip-up iterations, and stops on any overflow: the layout
   above routed with none, both before and after the stage's repair.
 
-- The sign-off rtl check (pending the full run): its verdict on the earlier netlists changed with the draw, because
+- The sign-off rtl check: its verdict on the earlier netlists changed with the draw, because
   172 flops were named after a port or alias wire rather than their register. Synthesis now
   reads the RTL flat (flow/synth_read.tcl), and the check passed on the synthesized netlist with
-  the default draw and seeds 3 and 4, and with the default draw on the final netlist of the layout
-  built from it (runs/signoff.rst, "Synthesis read flat"). A full sign-off run on that layout
-  has not been made yet.
+  the default draw and seeds 3 and 4, and in the full sign-off run above on the final netlist
+  (runs/signoff.rst, "Synthesis read flat").
+
+- Setup, electrical and antenna on the flat-read layout: its first sign-off run failed slack
+  (-0.070 ns, 3 endpoints), electrical (a clkbuf_1 driving a 700 um net to two SRAM input
+  buffers, put there by three ECO rounds running, each buffering on a routed database where a
+  new net has no parasitics) and antenna (1 clk_core net). A last ECO round in the sign-off
+  view (flow/eco5.tcl: scan controls held low, its own max/min-RC extraction, sizing only, no
+  new net) and an antenna round after it (flow/antenna5.tcl) closed all three; the sign-off
+  command then passed (runs/signoff.rst, "Sign-off of the flat-read layout, commit e86a3df").
 
 - The own RTL proof on the flat-read netlist: it had left 7 of 25,541 points unproved, the top
   pointer bits of the camera FIFOs of u_cam1 and u_cam2. Its induction cut the cones at every
@@ -157,8 +163,7 @@ RTL-freeze box. The clock-tree stage now cuts leaves wider than 200 um by locati
 short domains' port-register leaves into their window, three stages after routing trim the
 skew on a max-RC extraction (runs/clock_tree.rst), and repair works to 10% under the slew and
 capacitance limits after the tree and in the ECO rounds. Skew is within 0.6 ns in every domain
-at every corner on the sign-off extraction (clk_core 0.56 ns at ss, from 0.82 ns on the run of
-commit c13abc8).
+but clk_core at ss (0.672 ns, see "Open"), and within 0.43 ns in every domain at tt and ff.
 
 Open:
 - Scan enable in the flow's own timing: the flow times scan_en with the scan controls free,
@@ -170,16 +175,24 @@ Open:
   does not time these paths, but the flow's repair of other paths suffers (runs/signoff.rst,
   "Flat-read synthesis from an empty folder"). A rebuild of the tree by location at placement,
   with strong buffers only, gave 9.2 ns on a trial and is not in the flow.
-- Insertion delay: no domain meets 3.5 ns at the slow corner (5.49 to 5.92 ns on the sign-off
-  extraction of the run of commit 93ddaa1), since the stages above the taps drive 300 to 900 um arms at 0.5 to 1.0 ns each
-  and the far registers lie 3.7 mm from the clk_core pin (runs/clock_tree.rst). At tt and ff
-  every domain is under 3.5 ns (signoff/pending, row "clock-tree").
-- Skew margin: clk_core's 0.56 ns at ss on the run of commit 93ddaa1 leaves 0.04 ns, because
-  each skew-trim round moves sibling leaves by a few tens of picoseconds that the round itself
-  cannot see.
-- Setup margin: +0.153 ns at ss on the run of commit 93ddaa1. On the flat-read layout the
-  flow's own sessions read the descriptor read-data paths at -0.065 ns before the third ECO
-  round (scan controls free); the sign-off figure is not measured yet.
+- Insertion delay: no domain meets 3.5 ns at the slow corner (5.41 to 6.21 ns on the sign-off
+  extraction of the run of commit e86a3df), since the stages above the taps drive 300 to 900 um
+  arms at 0.5 to 1.0 ns each and the far registers lie 3.7 mm from the clk_core pin
+  (runs/clock_tree.rst). At tt clk_core reads 3.517 ns, the others 3.16 to 3.27 ns; at ff every
+  domain is under 2.3 ns (signoff/pending, row "clock-tree").
+- clk_core skew at ss: 0.672 ns against 0.6 ns on the run of commit e86a3df (0.558 ns on the
+  earlier layout). Eight leaves of tap 11 stand 700 um from the feed that the first skew round
+  gave them, at 6.19 to 6.21 ns; the earliest leaf is 5.538 ns. A feed moved to the leaves or
+  fed from one level up made the rest of tap 11 later on placement estimates, and a fourth
+  delay-cell round found hold room at ff for 5 of 165 early leaves, so closing it needs a
+  delay round followed by a full ECO round and its route, or a tree rebuilt from the tree stage
+  (runs/signoff.rst, "Sign-off of the flat-read layout, commit e86a3df").
+- Setup margin: +0.054 ns at ss on the run of commit e86a3df, on the descriptor read-data
+  paths (``u_reorder.desc_read_data[6]`` to ``p4_owner_b_q[6]``); hold at ff +0.053 ns.
+- The flow's ECO stages: the first four rounds buffer on the routed database, where a new net
+  has no parasitics until it is routed; eco5 closes what they leave in the sign-off view. eco5
+  repeats the extraction and rerouting code of flow/eco.tcl, which is an input of four built
+  stages and was left as it is.
 - No release has been made (see "Release").
 - Metal fill is left to the chip: the stream's layer map puts fill on the wrong layers.
 - The cell count is more than twice the estimate, because storage is in flops and the reorder
