@@ -38,7 +38,7 @@ $(VIEWS) &: $(FLOW_BUILD)/views/key
 # that it ran with. Each layout stage therefore runs at the count that built the recorded
 # layout, whatever THREADS is; THREADS sets the sign-off command, the own checks and the views.
 STAGE_THREADS_8 := synth floorplan macros pins taps grid scan global place
-STAGE_THREADS_12 := cts shift groute droute eco antenna ties eco2 antenna2 eco3 antenna3 leaves eco5 antenna5
+STAGE_THREADS_12 := cts shift groute droute eco antenna ties eco2 antenna2 eco3 antenna3 leaves eco5 antenna5 trim4 eco6 antenna6 eco7 antenna7
 STAGE_THREADS_7 := trim trim2 trim3 eco4 antenna4
 STAGE_THREADS_14 := final
 stage_threads = $(strip $(if $(filter $(1),$(STAGE_THREADS_8)),8,$(if $(filter $(1),$(STAGE_THREADS_12)),12,\
@@ -113,12 +113,17 @@ $(eval $(call stage,eco4,$(call stage_odb,trim3),flow/eco.tcl flow/tree.tcl flow
 $(eval $(call stage,antenna4,$(call stage_odb,eco4),flow/antenna.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
 $(eval $(call stage,eco5,$(call stage_odb,antenna4),flow/tree.tcl flow/route.tcl flow/route_session.tcl flow/extract.tcl))
 $(eval $(call stage,antenna5,$(call stage_odb,eco5),flow/antenna.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
-$(eval $(call stage,final,$(call stage_odb,antenna5),flow/tree.tcl))
+$(eval $(call stage,trim4,$(call stage_odb,antenna5),flow/trim_list.tcl flow/extract.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
+$(eval $(call stage,eco6,$(call stage_odb,trim4),flow/eco.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl flow/extract.tcl))
+$(eval $(call stage,antenna6,$(call stage_odb,eco6),flow/antenna.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
+$(eval $(call stage,eco7,$(call stage_odb,antenna6),flow/eco5.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl flow/extract.tcl))
+$(eval $(call stage,antenna7,$(call stage_odb,eco7),flow/antenna.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
+$(eval $(call stage,final,$(call stage_odb,antenna7),flow/tree.tcl))
 
 floorplan: $(call stage_odb,scan)
 place: $(call stage_odb,place)
 cts: $(call stage_odb,cts)
-route: $(call stage_odb,antenna5)
+route: $(call stage_odb,antenna7)
 
 # GDS
 # KLayout streams the final DEF with the cells' and SRAMs' layouts. Its technology file names
