@@ -114,7 +114,7 @@ $(eval $(call stage,antenna4,$(call stage_odb,eco4),flow/antenna.tcl flow/tree.t
 $(eval $(call stage,eco5,$(call stage_odb,antenna4),flow/tree.tcl flow/route.tcl flow/route_session.tcl flow/extract.tcl))
 $(eval $(call stage,antenna5,$(call stage_odb,eco5),flow/antenna.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
 $(eval $(call stage,trim4,$(call stage_odb,antenna5),flow/trim_list.tcl flow/extract.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
-$(eval $(call stage,eco6,$(call stage_odb,trim4),flow/eco.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl flow/extract.tcl))
+$(eval $(call stage,eco6,$(call stage_odb,trim4),flow/tree.tcl flow/route.tcl flow/route_session.tcl flow/extract.tcl))
 $(eval $(call stage,antenna6,$(call stage_odb,eco6),flow/antenna.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
 $(eval $(call stage,eco7,$(call stage_odb,antenna6),flow/eco5.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl flow/extract.tcl))
 $(eval $(call stage,antenna7,$(call stage_odb,eco7),flow/antenna.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
