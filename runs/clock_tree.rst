@@ -738,3 +738,10 @@ insertion at ss in every domain, on clk_core's insertion at tt and on clk_core's
 the eight late leaves of tap 11 stand 700 um from the feed that the first round gave them,
 which moved them by only 0.01 to 0.03 ns, and the earliest leaf fell 0.12 ns below the third
 round's bound after that round's cells went in.
+
+The ``make signoff`` run of commit aebc5ba (runs/signoff.rst, "Skew round on the route, commit
+aebc5ba") adds a fourth skew round after the last ECO round: 417 clk_core leaves more than
+0.45 ns below the latest get one delay cell each, and a hold round follows. On its own
+extraction clk_core reads 6.205 / 3.514 / 2.270 ns of insertion and 0.594 / 0.361 / 0.228 ns
+of skew at ss / tt / ff, the other domains as before. Skew is within 0.6 ns in every domain at
+every corner; the check fails on insertion at ss in every domain and on clk_core's at tt.

@@ -432,3 +432,15 @@ buffer, whose leaf is among the latest clk_core leaves. From the report::
     eco4     func        all                        1        10     0.00
     shift    shift       all                        4        40     0.00
     all      -           all                     1828     18298     1.47
+
+
+Run of commit aebc5ba
+---------------------
+
+The hold report of the ``make signoff`` run on commit aebc5ba (runs/signoff.rst, "Skew round
+on the route, commit aebc5ba"), after the last skew round's 417 delay cells and the hold round
+after it (1 buffer): func +0.321 / +0.122 / +0.052 ns and shift +0.267 / +0.122 / +0.052 ns at
+ss / tt / ff, no violating endpoint, SRAM-launched paths +5.784 / +6.031 / +6.229 ns
+(estimates), and 1,829 hold buffers (18,308 um2 of 1,247,106 um2, 1.47%): cts 1,813, eco 10,
+eco4 1, eco6 1, shift 4. The worst at ff is a scan path into
+``u_egress1.g_entry[2].entry_q[23]`` from ``eg1_data[37]``.

@@ -297,3 +297,15 @@ otherwise, and the scan controls free.
      - 0 after every route stage
      - 1,244,921 (sign-off placement)
      - signoff.rst ("Sign-off of the flat-read layout, commit e86a3df")
+
+   * - flat-read layout, skew round on the route
+     - commit 621bf37 RTL, flow of commit aebc5ba (trim4, eco6, antenna6, eco7, antenna7)
+     - sign-off (``make signoff`` on commit aebc5ba from eco6 on, 2,409 s of layout and views,
+       sign-off command 2,684 s): SIGNOFF PASS, own clock-tree check failed on insertion only
+     - eco7 session (sign-off view): +0.116; +0.092 at sign-off
+     - 0 at sign-off
+     - +0.052 at sign-off (ff, func and shift); 1,829 hold buffers (1.47%)
+     - 0
+     - 0 after every route stage
+     - 1,247,106 (sign-off placement)
+     - signoff.rst ("Skew round on the route, commit aebc5ba")

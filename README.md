@@ -18,18 +18,17 @@ green, met4 gold; the notch is hatched).
 The design is **not signed off**, and release 1.0 has not been made (see "Release" below).
 
 All figures in this section and its table come from one `make signoff THREADS=14` run on
-commit e86a3df, recorded in runs/signoff.rst under "Sign-off of the flat-read layout, commit
-e86a3df". Its layout is that of the flat-read synthesis (flow/synth_read.tcl, commit 0dba166),
-built from an empty build folder in a fresh clone up to the fourth antenna round; the run built
-the new last ECO round's antenna stage, the final database and the views (1,037 s) and ran
-`signoff run signoff/ring_switch.toml` in one piece (2,817 s) and the own checks, about 68
-minutes in all. The sign-off command gave **SIGNOFF PASS**: 28 checks passed, and lock,
-frozen, rebuilt, levels, faults and record are not applicable. Of the 16 steps of
-`make signoff`, 14 passed. The own clock-tree check failed, on insertion delay at ss in every
-domain, on clk_core's insertion at tt (3.517 ns) and on clk_core's skew at ss (0.672 ns). Its
-planted-fault step failed because the fault case looked for a register under the earlier
-synthesis's name; with that fixed (commit d5b6a75) it passed in the same folder. Commits after
-e86a3df change that fault case and documents, and no stage input.
+commit aebc5ba, recorded in runs/signoff.rst under "Skew round on the route, commit aebc5ba".
+Its layout is that of the flat-read synthesis (flow/synth_read.tcl, commit 0dba166), built
+from an empty build folder in a fresh clone up to the fourth antenna round, with the last ECO
+round in the sign-off view (eco5, antenna5) and the skew round after it (trim4) built in the
+same folder by the runs before; this run built the skew round's hold, antenna and sign-off-view
+rounds (eco6, antenna6, eco7, antenna7), the final database and the views (2,409 s), and ran
+`signoff run signoff/ring_switch.toml` in one piece (2,684 s) and the own checks. The sign-off
+command gave **SIGNOFF PASS**: 28 checks passed, and lock, frozen, rebuilt, levels, faults and
+record are not applicable. Of the 16 steps of `make signoff`, 15 passed; the own clock-tree
+check failed, on insertion delay alone (every domain at ss, clk_core also at tt). Commits after
+aebc5ba change documents only.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,38 +37,38 @@ e86a3df change that fault case and documents, and no stage input.
 | bench runs passing | 12 of 12 | 12 of 12 (19 of 19 items) | same |
 | coverage | 90% of lines and branches | 98.3% of lines, 95.7% of branches | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | sign-off `mutants` |
-| standard cells | about 37,000 (ceiling 74,000) | 85,199 synthesized, 107,867 placed (80,029 without buffers and ties) | sign-off `size`, `placement` |
-| setup, func, ss_100C_1v60 | met | +0.054 ns | sign-off `slack` |
-| hold, func | met at every corner | +0.273 / +0.122 / +0.053 ns at ss / tt / ff | sign-off `slack` |
-| hold, shift | met at every corner | +0.228 / +0.122 / +0.053 ns at ss / tt / ff | sign-off `slack` |
-| recovery and removal | met | recovery +6.47 ns (func, ss); removal +0.126 ns (shift, ff, `rst_apb_n`) | sign-off `slack` |
-| hold and removal, per mode | met at every corner | func +0.273 / +0.122 / +0.053 ns, shift +0.228 / +0.122 / +0.053 ns at ss / tt / ff; SRAM-launched +5.797 ns or more (estimates) | `make hold-report` on the sign-off extraction (runs/hold.rst) |
-| hold buffers | under 8% of cell area | 1.47% (1,828 buffers, 18,298 um2 of 1,244,921 um2) | `make hold-report`, `make check-hold-buffers` |
+| standard cells | about 37,000 (ceiling 74,000) | 85,199 synthesized, 108,320 placed (80,029 without buffers and ties) | sign-off `size`, `placement` |
+| setup, func, ss_100C_1v60 | met | +0.092 ns | sign-off `slack` |
+| hold, func | met at every corner | +0.321 / +0.122 / +0.052 ns at ss / tt / ff | sign-off `slack` |
+| hold, shift | met at every corner | +0.267 / +0.122 / +0.052 ns at ss / tt / ff | sign-off `slack` |
+| recovery and removal | met | removal +0.139 ns (shift, ff, `rst_apb_n`) | sign-off `slack` |
+| hold and removal, per mode | met at every corner | func +0.321 / +0.122 / +0.052 ns, shift +0.267 / +0.122 / +0.052 ns at ss / tt / ff; SRAM-launched +5.784 ns or more (estimates) | `make hold-report` on the sign-off extraction (runs/hold.rst) |
+| hold buffers | under 8% of cell area | 1.47% (1,829 buffers, 18,308 um2 of 1,247,106 um2) | `make hold-report`, `make check-hold-buffers` |
 | clock-pin slew at tt | 150 ps | 132 ps, no pin over | sign-off `clocks` |
-| port-register window, func | 0.5 ns (pclk 0.6) | 0.22 ns clk_core, 0.12 ns clk_pix, at most 0.14 ns in the others (ss) | sign-off `clocks` |
-| port-register window, shift | 1.2 ns | 0.42 ns (ss) | sign-off `clocks` |
-| clock skew | 0.6 ns | clk_core 0.672 (miss) / 0.427 / 0.263 ns, clk_pix 0.388 / 0.220 / 0.148 ns at ss / tt / ff; others at most 0.232 ns | `make check-clock-tree` on the sign-off extraction |
-| clock insertion | 3.5 ns | 5.41 to 6.21 ns at ss (miss), 3.16 to 3.52 ns at tt (clk_core 3.517, miss), 2.10 to 2.27 ns at ff | same |
+| port-register window, func | 0.5 ns (pclk 0.6) | 0.21 ns clk_core, 0.12 ns clk_pix, at most 0.14 ns in the others (ss) | sign-off `clocks` |
+| port-register window, shift | 1.2 ns | 0.43 ns (ss) | sign-off `clocks` |
+| clock skew | 0.6 ns | clk_core 0.594 / 0.361 / 0.228 ns, clk_pix 0.388 / 0.220 / 0.148 ns at ss / tt / ff; others at most 0.232 ns | `make check-clock-tree` on the sign-off extraction |
+| clock insertion | 3.5 ns | 5.41 to 6.21 ns at ss (miss), 3.16 to 3.51 ns at tt (clk_core 3.514, miss), 2.10 to 2.27 ns at ff | same |
 | electrical | no slew, capacitance or fanout miss | none at any corner in either mode | sign-off `electrical` |
 | global-route overflow | none before detailed routing | 0 on both routes of the stage, after 15 extra iterations | global-route stage (runs/signoff.rst) |
 | detailed-route violations | none | 0 after every route stage | route stages, sign-off `routing` |
 | antennas | none | 0 | sign-off `antenna` |
-| static IR drop | 3% per rail | 0.84% VDD, 0.63% VSS | sign-off `ir` |
+| static IR drop | 3% per rail | 0.80% VDD, 0.63% VSS | sign-off `ir` |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
 | scan chains | 8, shift through each | 8 of 2,796 to 2,797 flops, pass | `make check-scan-shift` |
 | RTL against synthesized netlist | every point proved | 25,541 of 25,541 (own Yosys proof), and the sign-off rtl check, 6 of 6 items | `make check-rtl-match`, sign-off `rtl` |
-| power | | 171.1 mW at tt on the bench workload | sign-off `power` |
+| power | | 172.2 mW at tt on the bench workload | sign-off `power` |
 | die area | freeze box, 7.679 mm2 | 7.679 mm2 (3,278.88 by 2,341.92 um) | sign-off `goals` |
 
 ## Release
 
 Release 1.0 rests on one `make signoff` run from a clean checkout of the release commit, with
 `signoff run signoff/ring_switch.toml --release` on it if that run gives SIGNOFF PASS and the
-own checks pass. The last full run, that of commit e86a3df above, gave SIGNOFF PASS, but the
-own clock-tree check failed on insertion delay and on clk_core's skew, and that run's layout
-stages up to eco5 came from an earlier build in the same clone, not from a clean checkout. So
-`--release` was not run and **1.0 is not signed off**: no release has been made. Every item in
-signoff/pending and under "Open" below stands against it.
+own checks pass. The last full run, that of commit aebc5ba above, gave SIGNOFF PASS, but the
+own clock-tree check failed on insertion delay, and that run's layout stages up to trim4 came
+from earlier builds in the same clone, not from a clean checkout. So `--release` was not run
+and **1.0 is not signed off**: no release has been made. Every item in signoff/pending and
+under "Open" below stands against it.
 
 ## RTL freeze
 
@@ -112,7 +111,7 @@ Closed:
   targets, four-state reset simulation, scan shift through all chains, hold-buffer area,
   insertion delay and skew per domain at three corners, IR feed points, and the match of the
   RTL and the synthesized netlist (Yosys equivalence, 25,541 of 25,541 points proved in
-  302 s on the run above). The hold report
+  266 s on the run above). The hold report
   (`make hold-report`) gives hold per mode and corner and the hold buffers by stage. It had
   read two port paths up to 43 ps below the sign-off figures, because it read the constraints
   before the parasitics and so chose another reference register for the port budgets; since
@@ -123,7 +122,8 @@ Closed:
   (4 h 23 min, commit a987d4a). Each layout stage runs at a fixed thread count, so that the run rebuilt the
   recorded layout. The layout of the current flow was built from an empty folder up to the
   fourth antenna round (commit 0dba166, 5 h 22 min), and its last stages and sign-off by the
-  run above; no single run has yet gone from an empty folder to sign-off on the current flow.
+  runs of commits e86a3df and aebc5ba; no single run has yet gone from an empty folder to
+  sign-off on the current flow.
 
 - Global-route overflow: the global-route stage had left 148 one-track overflows (64 of its 75
   congested gcells along the top edge of the south data SRAMs), because the pin access
@@ -162,8 +162,11 @@ routing with no violation, DRC, LVS, static IR drop, crossings, and the die area
 RTL-freeze box. The clock-tree stage now cuts leaves wider than 200 um by location and puts the
 short domains' port-register leaves into their window, three stages after routing trim the
 skew on a max-RC extraction (runs/clock_tree.rst), and repair works to 10% under the slew and
-capacitance limits after the tree and in the ECO rounds. Skew is within 0.6 ns in every domain
-but clk_core at ss (0.672 ns, see "Open"), and within 0.43 ns in every domain at tt and ff.
+capacitance limits after the tree and in the ECO rounds. On the flat-read layout clk_core's
+skew at ss had come out at 0.672 ns; a last skew round on the route (trim4: one delay cell for
+each leaf more than 0.45 ns below the latest, 417 cells) with a hold round after it brought it
+to 0.594 ns, so skew is within 0.6 ns in every domain at every corner (runs/signoff.rst, "Skew
+round on the route, commit aebc5ba").
 
 Open:
 - Scan enable in the flow's own timing: the flow times scan_en with the scan controls free,
@@ -176,23 +179,22 @@ Open:
   "Flat-read synthesis from an empty folder"). A rebuild of the tree by location at placement,
   with strong buffers only, gave 9.2 ns on a trial and is not in the flow.
 - Insertion delay: no domain meets 3.5 ns at the slow corner (5.41 to 6.21 ns on the sign-off
-  extraction of the run of commit e86a3df), since the stages above the taps drive 300 to 900 um
+  extraction of the run of commit aebc5ba), since the stages above the taps drive 300 to 900 um
   arms at 0.5 to 1.0 ns each and the far registers lie 3.7 mm from the clk_core pin
-  (runs/clock_tree.rst). At tt clk_core reads 3.517 ns, the others 3.16 to 3.27 ns; at ff every
+  (runs/clock_tree.rst). At tt clk_core reads 3.514 ns, the others 3.16 to 3.27 ns; at ff every
   domain is under 2.3 ns (signoff/pending, row "clock-tree").
-- clk_core skew at ss: 0.672 ns against 0.6 ns on the run of commit e86a3df (0.558 ns on the
-  earlier layout). Eight leaves of tap 11 stand 700 um from the feed that the first skew round
-  gave them, at 6.19 to 6.21 ns; the earliest leaf is 5.538 ns. A feed moved to the leaves or
-  fed from one level up made the rest of tap 11 later on placement estimates, and a fourth
-  delay-cell round found hold room at ff for 5 of 165 early leaves, so closing it needs a
-  delay round followed by a full ECO round and its route, or a tree rebuilt from the tree stage
-  (runs/signoff.rst, "Sign-off of the flat-read layout, commit e86a3df").
-- Setup margin: +0.054 ns at ss on the run of commit e86a3df, on the descriptor read-data
-  paths (``u_reorder.desc_read_data[6]`` to ``p4_owner_b_q[6]``); hold at ff +0.053 ns.
+- Skew margin: clk_core's 0.594 ns at ss leaves 0.006 ns. Eight leaves of tap 11 stand 700 um
+  from the feed that the first skew round gave them (6.19 to 6.21 ns); the last skew round
+  lifted the early leaves instead, and each delay cell makes its siblings earlier by up to
+  0.14 ns.
+- Setup margin: +0.092 ns at ss on the run of commit aebc5ba (a scan input path); the
+  descriptor read-data paths read +0.145 ns; hold at ff +0.052 ns.
 - The flow's ECO stages: the first four rounds buffer on the routed database, where a new net
-  has no parasitics until it is routed; eco5 closes what they leave in the sign-off view. eco5
-  repeats the extraction and rerouting code of flow/eco.tcl, which is an input of four built
-  stages and was left as it is.
+  has no parasitics until it is routed, and time scan_en with the scan controls free; a full
+  round after the last skew round stopped in setup repair on RSZ-0074, so that round repairs
+  hold only. eco5 and eco7 close what is left in the sign-off view. eco5 and eco6 repeat the
+  extraction and rerouting code of flow/eco.tcl, and trim4 that of flow/trim.tcl, which are
+  inputs of built stages and were left as they are.
 - No release has been made (see "Release").
 - Metal fill is left to the chip: the stream's layer map puts fill on the wrong layers.
 - The cell count is more than twice the estimate, because storage is in flops and the reorder
@@ -202,7 +204,7 @@ Open:
   e50a702 39 minutes (2,322 s), `make ci` on a fresh clone of commit a37ef64 with no other
   load 30 minutes (1,829 s, 6 of 6 steps passed), and `make ci` on a fresh clone of commit
   9a8e350 with an empty HOME 32 minutes (1,948 s, 6 of 6; flow lane 1,846 s, function checks
-  363 s, early run 102 s). The flow lane is
+  363 s, early run 102 s); the CI run of commit be03ccf took 40 minutes (2,398 s). The flow lane is
   the limit (28 minutes on a80e502, most of it the routability-driven global placement at
   eight threads); the function checks take 5 to 8 minutes beside it. The 20-minute aim is not
   met.
