@@ -38,11 +38,10 @@ $(VIEWS) &: $(FLOW_BUILD)/views/key
 # that it ran with. Each layout stage therefore runs at the count that built the recorded
 # layout, whatever THREADS is; THREADS sets the sign-off command, the own checks and the views.
 STAGE_THREADS_8 := synth floorplan macros pins taps grid scan global place
-STAGE_THREADS_12 := cts shift groute droute eco antenna ties eco2 antenna2 eco3 antenna3 leaves eco5 antenna5 trim4 eco6 antenna6 eco7 antenna7
-STAGE_THREADS_7 := trim trim2 trim3 eco4 antenna4
+STAGE_THREADS_12 := cts shift groute droute eco antenna leaves trim trim2 trim3 size antenna2
 STAGE_THREADS_14 := final
 stage_threads = $(strip $(if $(filter $(1),$(STAGE_THREADS_8)),8,$(if $(filter $(1),$(STAGE_THREADS_12)),12,\
-  $(if $(filter $(1),$(STAGE_THREADS_7)),7,$(if $(filter $(1),$(STAGE_THREADS_14)),14,$(error no thread count for stage $(1)))))))
+  $(if $(filter $(1),$(STAGE_THREADS_14)),14,$(error no thread count for stage $(1))))))
 
 # SYNTHESIS
 ORFS_WORK := $(CURDIR)/$(FLOW_BUILD)/orfs
@@ -98,32 +97,24 @@ $(eval $(call stage,cts,$(call stage_odb,place),flow/tree.tcl flow/leaf_cut.tcl)
 $(eval $(call stage,shift,$(call stage_odb,cts),flow/tree.tcl constraints/shift.sdc))
 $(eval $(call stage,groute,$(call stage_odb,shift),flow/tree.tcl))
 $(eval $(call stage,droute,$(call stage_odb,groute),flow/tree.tcl))
-$(eval $(call stage,eco,$(call stage_odb,droute),flow/tree.tcl flow/route.tcl flow/route_session.tcl flow/extract.tcl))
-$(eval $(call stage,antenna,$(call stage_odb,eco),flow/tree.tcl flow/route.tcl flow/route_session.tcl))
-$(eval $(call stage,ties,$(call stage_odb,antenna),flow/tree.tcl flow/route.tcl flow/route_session.tcl))
-$(eval $(call stage,eco2,$(call stage_odb,ties),flow/eco.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl flow/extract.tcl))
-$(eval $(call stage,antenna2,$(call stage_odb,eco2),flow/antenna.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
-$(eval $(call stage,eco3,$(call stage_odb,antenna2),flow/eco.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl flow/extract.tcl))
-$(eval $(call stage,antenna3,$(call stage_odb,eco3),flow/antenna.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
-$(eval $(call stage,leaves,$(call stage_odb,antenna3),flow/leaf_slew.tcl flow/leaf_cut.tcl flow/extract.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
-$(eval $(call stage,trim,$(call stage_odb,leaves),flow/trim_list.tcl flow/extract.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
-$(eval $(call stage,trim2,$(call stage_odb,trim),flow/trim.tcl flow/trim_list.tcl flow/extract.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
-$(eval $(call stage,trim3,$(call stage_odb,trim2),flow/trim.tcl flow/trim_list.tcl flow/extract.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
-$(eval $(call stage,eco4,$(call stage_odb,trim3),flow/eco.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl flow/extract.tcl))
-$(eval $(call stage,antenna4,$(call stage_odb,eco4),flow/antenna.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
-$(eval $(call stage,eco5,$(call stage_odb,antenna4),flow/tree.tcl flow/route.tcl flow/route_session.tcl flow/extract.tcl))
-$(eval $(call stage,antenna5,$(call stage_odb,eco5),flow/antenna.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
-$(eval $(call stage,trim4,$(call stage_odb,antenna5),flow/trim_list.tcl flow/extract.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
-$(eval $(call stage,eco6,$(call stage_odb,trim4),flow/tree.tcl flow/route.tcl flow/route_session.tcl flow/extract.tcl))
-$(eval $(call stage,antenna6,$(call stage_odb,eco6),flow/antenna.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
-$(eval $(call stage,eco7,$(call stage_odb,antenna6),flow/eco5.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl flow/extract.tcl))
-$(eval $(call stage,antenna7,$(call stage_odb,eco7),flow/antenna.tcl flow/tree.tcl flow/route.tcl flow/route_session.tcl))
-$(eval $(call stage,final,$(call stage_odb,antenna7),flow/tree.tcl))
+# After the detailed route: one ECO round with the tie cells, its diodes, the clock-pin slew
+# and three skew rounds on the route, and a last round in the sign-off view that sizes and
+# repairs hold, with its diodes.
+ROUTE_TCL := flow/tree.tcl flow/route.tcl flow/route_session.tcl
+$(eval $(call stage,eco,$(call stage_odb,droute),$(ROUTE_TCL) flow/extract.tcl))
+$(eval $(call stage,antenna,$(call stage_odb,eco),$(ROUTE_TCL)))
+$(eval $(call stage,leaves,$(call stage_odb,antenna),flow/leaf_slew.tcl flow/leaf_cut.tcl flow/extract.tcl $(ROUTE_TCL)))
+$(eval $(call stage,trim,$(call stage_odb,leaves),flow/trim_list.tcl flow/extract.tcl $(ROUTE_TCL)))
+$(eval $(call stage,trim2,$(call stage_odb,trim),flow/trim.tcl flow/trim_list.tcl flow/extract.tcl $(ROUTE_TCL)))
+$(eval $(call stage,trim3,$(call stage_odb,trim2),flow/trim_list.tcl flow/extract.tcl $(ROUTE_TCL)))
+$(eval $(call stage,size,$(call stage_odb,trim3),flow/extract.tcl $(ROUTE_TCL)))
+$(eval $(call stage,antenna2,$(call stage_odb,size),flow/antenna.tcl $(ROUTE_TCL)))
+$(eval $(call stage,final,$(call stage_odb,antenna2),flow/tree.tcl))
 
 floorplan: $(call stage_odb,scan)
 place: $(call stage_odb,place)
 cts: $(call stage_odb,cts)
-route: $(call stage_odb,antenna7)
+route: $(call stage_odb,antenna2)
 
 # GDS
 # KLayout streams the final DEF with the cells' and SRAMs' layouts. Its technology file names

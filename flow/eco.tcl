@@ -1,3 +1,6 @@
+# The first ECO round on the routed database: tie cells by their loads, electrical repair,
+# setup repair in the sign-off view and hold repair with the scan controls free, then one
+# detailed route of everything it changed.
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/tree.tcl
@@ -47,16 +50,46 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
+# TIE CELLS
+# Synthesis leaves one tie cell for each constant, and the SRAMs' write masks then hang on a
+# wire of up to 3 mm with a slew of 3.4 ns at the slow corner. Each load gets a tie cell of
+# its own beside it.
+global_route -start_incremental
+repair_tie_fanout -separation 5 $tie_master/HI
+repair_tie_fanout -separation 5 $tie_master/LO
+
 # REPAIR ON EXTRACTED PARASITICS
 # Nets that repair creates or changes keep no parasitics until they are routed again; they are
-# short, near their loads, and the next extraction times them.
+# short, near their loads, and the sizing round after the skew rounds times them on their
+# extraction.
 # Slew and capacitance are repaired to 10% under their limits: on the layout of commit 74d5cf6
 # this round's own extraction showed no slew miss, while sign-off's extraction of the same
 # routing read 23 pins up to 1.552 ns against 1.5 at ss.
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+
+# Setup is repaired in the sign-off view, with the scan controls held low as the sign-off func
+# mode holds them. With them free, the scan_en paths fail by about 1 ns (-0.817 ns on the
+# droute database of commit aebc5ba's flow, against -0.490 ns in the sign-off view), and the
+# earlier rounds spent their repair there; one such round stopped with RSZ-0074 on a gate
+# clone, so gates are not cloned here.
+# functional mode: scan shift is off, as in the sign-off func mode
+set_case_analysis 0 [get_ports scan_en]
+# functional mode: reset synchronizers, clock gates and SRAM selects work normally
+set_case_analysis 0 [get_ports test_mode]
+puts "sign-off view, before setup repair:"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning
+puts "sign-off view, after setup repair:"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# Hold is repaired with the scan controls free, so that shift paths are repaired too.
 repair_hold 0.05
+puts "after hold repair, scan controls free:"
+report_worst_slack -min -digits 3
 
 # Cells that repair left alone are locked, so that only new and resized cells move.
 set changed {}

@@ -1,14 +1,17 @@
-# A last ECO round on the routed database, in the sign-off view: the scan controls held low as
-# the sign-off func mode holds them, and parasitics extracted at the slow corner with maximum
-# and at the fast corner with minimum RC. The earlier rounds time the scan controls free, so
-# their setup repair works on scan_en paths that sign-off does not time.
+# The last ECO round on the routed database, after the skew rounds, in the sign-off view: the
+# scan controls held low as the sign-off func mode holds them, and parasitics extracted at the
+# slow corner with maximum and at the fast corner with minimum RC. With the controls free,
+# setup repair works on scan_en paths that sign-off does not time.
 #
-# No net is created here, so every net keeps its extracted parasitics for the whole session.
-# The drivers of nets over the slew or capacitance limit are sized up within their cell family,
-# and setup is repaired by sizing and pin swaps only. Buffering on a routed database gives each
-# new net no parasitics until it is routed again: on the flat-read layout three rounds running
-# put a clkbuf_1 at the driver end of the same 700 um net to two SRAM input buffers
-# (wire38874, wire39198, wire39593), each timed as if its net had no wire.
+# Electrical and setup repair create no net, so every net keeps its extracted parasitics while
+# they work. The drivers of nets over the slew or capacitance limit are sized up within their
+# cell family, and setup is repaired by sizing and pin swaps only. Buffering on a routed
+# database gives each new net no parasitics until it is routed again: on the flat-read layout
+# three rounds running put a clkbuf_1 at the driver end of the same 700 um net to two SRAM
+# input buffers (wire38874, wire39198, wire39593), each timed as if its net had no wire.
+# Hold is repaired last, with the scan controls free so that shift paths are repaired too: the
+# skew rounds' delay cells move the capture clock of the early leaves' registers later. Hold
+# buffers sit beside their loads on short new nets.
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/tree.tcl
@@ -138,7 +141,14 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_ga
     -skip_buffer_removal
 report_state after
 
-# Cells that repair left alone are locked, so that only resized cells move.
+# HOLD
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_hold 0.05
+puts "after hold repair, scan controls free:"
+report_worst_slack -min -digits 3
+
+# Cells that repair left alone are locked, so that only new and resized cells move.
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -1,3 +1,0 @@
-# Diodes for any net that the fourth ECO round's routing left over the ratio; without one the
-# stage only saves the database.
-source flow/antenna.tcl
