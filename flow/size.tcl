@@ -102,7 +102,12 @@ proc over_limit_drivers {report} {
             continue
         }
         set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        # The report prints bus indices plainly; the database keeps them escaped.
+        set name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        }
         if {$inst eq "NULL"} {
             error "electrical report names $pin, which is not in the database"
         }
