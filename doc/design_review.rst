@@ -344,8 +344,12 @@ showed no fault.
        at ss, the others within 0.24 ns (runs/signoff.rst). A skew round
        on the route with a hold round after it (run of commit aebc5ba):
        clk_core 0.594 ns at ss, 0.36 ns at tt, every domain within the
-       target at every corner. Insertion at ss (5.41 to 6.21 ns) and
-       clk_core's at tt (3.514 ns) stay open.
+       target at every corner. The nine-stage flow built from an empty
+       folder (run of commit 3b65584): clk_core 0.528 ns at ss, 0.32 ns
+       at tt, clk_rxb 0.478 ns at ss, every domain within the target at
+       every corner, and insertion within 3.5 ns at tt and ff in every
+       domain (clk_core 3.427 ns at tt). Insertion at ss (5.40 to
+       6.09 ns) stays open.
    * - DR22
      - Fitting placement RC to the whole gap between placement and
        global-route timing, or trusting ideal clocks at placement, leaves
@@ -367,7 +371,8 @@ showed no fault.
      - Sign-off clocks on the routed database of commit a987d4a's clean
        build (the layout of commit 3f5cd98; and of c13abc8 before it): no pin over 150 ps at tt, worst 121 ps, after the tree stage cut the leaves
        wider than 200 um into parts of 100 um (runs/clock_tree.rst); 124 ps on the run of
-       commit 93ddaa1 and 132 ps on those of commits e86a3df and aebc5ba. Closed.
+       commit 93ddaa1, 132 ps on those of commits e86a3df and aebc5ba and
+       133 ps on that of commit 3b65584. Closed.
    * - DR24
      - One tap per SRAM group reaches far macros through 1.4 mm of wire,
        while their read-data registers sit under another tap, and at ff a
@@ -384,7 +389,8 @@ showed no fault.
        build of commit a987d4a: hold +0.061 ns at ff, SRAM-launched paths +6.230 ns at ff
        (estimates); on that of the run of commit 93ddaa1, +0.064 and +6.257 ns;
        on that of the run of commit e86a3df, +0.053 and +6.234 ns; on that
-       of the run of commit aebc5ba, +0.052 and +6.229 ns.
+       of the run of commit aebc5ba, +0.052 and +6.229 ns; on that of the
+       run of commit 3b65584, +0.057 and +6.248 ns.
    * - DR25
      - The size was corrected to 0.855 mm2 of cells but the floorplan still
        derived a 5.1 mm2 core from 0.46 mm2.
@@ -397,6 +403,6 @@ showed no fault.
        side.
      - Floorplan check in CI (7 of 7, the box among them). The sign-off
        goal on ``die_area_um2`` is met on the runs of commits c13abc8,
-       3f5cd98, a987d4a, 93ddaa1, e86a3df and aebc5ba,
+       3f5cd98, a987d4a, 93ddaa1, e86a3df, aebc5ba and 3b65584,
        7.6789 mm2 against 7.6789 mm2 (7.7316 on the run of commit 74d5cf6).
        Closed.

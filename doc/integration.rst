@@ -53,12 +53,12 @@ arrival at the port registers, so the chip's side of each interface must allow
 for that delay.
 
 The insertion delay was measured on the final database of the sign-off run of
-commit aebc5ba (runs/signoff.rst, "Skew round on the route, commit aebc5ba"),
-with that run's extraction at each corner (``make check-clock-tree``). The
-figures are the latest and mean late rising arrival at the register and SRAM
-clock pins of each domain, in ns. Every domain misses 3.5 ns at ss_100C_1v60,
-and ``clk_core`` misses it at tt_025C_1v80 as well (3.514 ns). Every domain
-meets the skew target at every corner (at most 0.594 ns, in ``clk_core`` at ss).
+commit 3b65584 (runs/signoff.rst, "Nine-stage flow from an empty folder, commit
+3b65584"), with that run's extraction at each corner (``make check-clock-tree``).
+The figures are the latest and mean late rising arrival at the register and SRAM
+clock pins of each domain, in ns. Every domain misses 3.5 ns at ss_100C_1v60 and
+meets it at tt_025C_1v80 and ff_n40C_1v95. Every domain meets the skew target at
+every corner (at most 0.528 ns, in ``clk_core`` at ss).
 
 .. list-table::
    :header-rows: 1
@@ -69,29 +69,29 @@ meets the skew target at every corner (at most 0.594 ns, in ``clk_core`` at ss).
      - tt_025C_1v80 latest / mean
      - ff_n40C_1v95 latest / mean
    * - ``clk_core``
-     - 6.21 / 5.87
-     - 3.51 / 3.28
-     - 2.27 / 2.13
+     - 6.09 / 5.79
+     - 3.43 / 3.24
+     - 2.21 / 2.10
    * - ``clk_rxa``
-     - 5.59 / 5.51
+     - 5.58 / 5.50
      - 3.16 / 3.12
-     - 2.10 / 2.07
+     - 2.09 / 2.07
    * - ``clk_rxb``
-     - 5.71 / 5.53
-     - 3.27 / 3.13
-     - 2.15 / 2.07
+     - 5.92 / 5.55
+     - 3.38 / 3.14
+     - 2.23 / 2.07
    * - ``clk_pix``
-     - 5.76 / 5.55
-     - 3.27 / 3.16
-     - 2.18 / 2.10
+     - 5.74 / 5.53
+     - 3.27 / 3.15
+     - 2.17 / 2.10
    * - ``pclk``
-     - 5.41 / 5.38
-     - 3.16 / 3.14
+     - 5.40 / 5.38
+     - 3.15 / 3.14
      - 2.11 / 2.10
 
-The domain means lie within 0.49 ns of each other at ss and 0.16 ns at tt,
-which keeps the shift-mode port registers of all five domains within a 0.43 ns
-window around their common mean (sign-off ``clocks``, limit 1.2 ns, run of commit aebc5ba).
+The domain means lie within 0.41 ns of each other at ss and 0.12 ns at tt,
+which keeps the shift-mode port registers of all five domains within a 0.37 ns
+window around their common mean (sign-off ``clocks``, limit 1.2 ns, run of commit 3b65584).
 
 
 Resets
@@ -163,8 +163,8 @@ The specification's limit of 3% static drop per rail covers the whole path
 from the chip's supply to our cells, because the drops of the two levels add.
 The block's own drop, from the feed points down, is measured by the sign-off
 run at the typical corner, with each SRAM at its Liberty power plus 4 mW. In
-the sign-off run of commit aebc5ba it was 0.80% on VDD (14.5 mV, at a clk_core
-tree buffer) and 0.63% on VSS (11.4 mV) at 172.2 mW, so the chip's met5 grid must
+the sign-off run of commit 3b65584 it was 0.83% on VDD (14.9 mV, at the antenna
+diode ANTENNA_6768 at (2,188.22, 541.28) um) and 0.63% on VSS (11.4 mV) at 170.9 mW, so the chip's met5 grid must
 keep its own drop to the feed points within 2.1% of the supply on each rail.
 
 

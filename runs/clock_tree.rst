@@ -745,3 +745,13 @@ aebc5ba") adds a fourth skew round after the last ECO round: 417 clk_core leaves
 extraction clk_core reads 6.205 / 3.514 / 2.270 ns of insertion and 0.594 / 0.361 / 0.228 ns
 of skew at ss / tt / ff, the other domains as before. Skew is within 0.6 ns in every domain at
 every corner; the check fails on insertion at ss in every domain and on clk_core's at tt.
+
+The run of the nine-stage flow (runs/signoff.rst, "Nine-stage flow from an empty folder, commit
+3b65584") puts the leaf-slew stage and three skew rounds after the first ECO round and its
+diodes: trim (2 feeds for late leaves, 63 delay cells), trim2 (18) and trim3 (178 delay cells
+against the 0.45 ns window). On its sign-off extraction clk_core reads 6.090 / 3.427 / 2.206 ns
+of insertion and 0.528 / 0.318 / 0.194 ns of skew at ss / tt / ff; clk_rxb 5.923 / 3.381 /
+2.228 ns and 0.478 / 0.288 / 0.189 ns, its skew at ss up from 0.23 ns because the first round
+hung ten late clk_rxb leaves on one new feed (two on the run of commit aebc5ba), which left
+them at up to 5.919 ns. Skew is within 0.6 ns in every domain at every corner, insertion within
+3.5 ns at tt and ff in every domain; the check fails on insertion at ss alone.

@@ -444,3 +444,15 @@ ss / tt / ff, no violating endpoint, SRAM-launched paths +5.784 / +6.031 / +6.22
 (estimates), and 1,829 hold buffers (18,308 um2 of 1,247,106 um2, 1.47%): cts 1,813, eco 10,
 eco4 1, eco6 1, shift 4. The worst at ff is a scan path into
 ``u_egress1.g_entry[2].entry_q[23]`` from ``eg1_data[37]``.
+
+
+Run of commit 3b65584
+---------------------
+
+The hold report of the run of the nine-stage flow (runs/signoff.rst, "Nine-stage flow from an
+empty folder, commit 3b65584"): func +0.210 / +0.096 / +0.060 ns and shift +0.167 / +0.081 /
++0.057 ns at ss / tt / ff, no violating endpoint, SRAM-launched paths +5.837 / +6.058 /
++6.248 ns (estimates), and 1,827 hold buffers (18,288 um2 of 1,238,892 um2, 1.48%): cts 1,813,
+eco 10, shift 4. The size round after the three skew rounds found hold at +0.055 ns with the
+scan controls free and added none. The worst endpoint in every mode and corner is a scan path
+into ``u_cam3.u_packet_builder.gen_buffer[1].gen_word[3].stored[17]`` from ``scan_in[2]``.

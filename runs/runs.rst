@@ -309,3 +309,18 @@ otherwise, and the scan controls free.
      - 0 after every route stage
      - 1,247,106 (sign-off placement)
      - signoff.rst ("Skew round on the route, commit aebc5ba")
+
+   * - nine-stage flow from an empty folder
+     - commit 621bf37 RTL, flow of commit 3b65584 (eco with tie cells, antenna, leaves, trim,
+       trim2, trim3, size, antenna2)
+     - sign-off (every stage from an empty folder on inputs equal to commit 3b65584's, in two
+       ``make signoff`` calls; sign-off command 2,946 s): SIGNOFF PASS, own clock-tree check
+       failed on insertion at ss only
+     - eco session (sign-off view): -0.490 before, +0.053 after; size session +0.121; +0.126
+       at sign-off
+     - -2.154 before eco; 0 at sign-off
+     - +0.057 at sign-off (ff, shift; func +0.060); 1,827 hold buffers (1.48%)
+     - 0
+     - 0 after every route stage
+     - 1,238,892 (sign-off placement)
+     - signoff.rst ("Nine-stage flow from an empty folder, commit 3b65584")

@@ -17,18 +17,18 @@ green, met4 gold; the notch is hatched).
 
 The design is **not signed off**, and release 1.0 has not been made (see "Release" below).
 
-All figures in this section and its table come from one `make signoff THREADS=14` run on
-commit aebc5ba, recorded in runs/signoff.rst under "Skew round on the route, commit aebc5ba".
-Its layout is that of the flat-read synthesis (flow/synth_read.tcl, commit 0dba166), built
-from an empty build folder in a fresh clone up to the fourth antenna round, with the last ECO
-round in the sign-off view (eco5, antenna5) and the skew round after it (trim4) built in the
-same folder by the runs before; this run built the skew round's hold, antenna and sign-off-view
-rounds (eco6, antenna6, eco7, antenna7), the final database and the views (2,409 s), and ran
-`signoff run signoff/ring_switch.toml` in one piece (2,684 s) and the own checks. The sign-off
-command gave **SIGNOFF PASS**: 28 checks passed, and lock, frozen, rebuilt, levels, faults and
-record are not applicable. Of the 16 steps of `make signoff`, 15 passed; the own clock-tree
-check failed, on insertion delay alone (every domain at ss, clk_core also at tt). Commits after
-aebc5ba change documents only.
+All figures in this section and its table come from the `make signoff THREADS=14` run of
+the nine-stage flow of commit 3b65584, recorded in runs/signoff.rst under "Nine-stage flow
+from an empty folder, commit 3b65584". Every stage was built once, from an empty build folder
+in a fresh clone, on inputs equal to those of commit 3b65584. It was not one uninterrupted
+run of one checkout: the clone started on commit 712cb6b, the fixes of commits b0591f4 and
+392e719 were pulled into it before make reached the stages they change, and a second
+`make signoff` on commit 3b65584 built the last antenna stage, the final database and the
+views after the first version of that stage had failed. The sign-off command ran in one piece
+(2,946 s) and gave **SIGNOFF PASS**: 28 checks passed, and lock, frozen, rebuilt, levels,
+faults and record are not applicable. Of the 16 steps of `make signoff`, 15 passed; the own
+clock-tree check failed on insertion delay at ss alone (every domain). Commits after 3b65584
+change documents only.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,38 +37,38 @@ aebc5ba change documents only.
 | bench runs passing | 12 of 12 | 12 of 12 (19 of 19 items) | same |
 | coverage | 90% of lines and branches | 98.3% of lines, 95.7% of branches | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | sign-off `mutants` |
-| standard cells | about 37,000 (ceiling 74,000) | 85,199 synthesized, 108,320 placed (80,029 without buffers and ties) | sign-off `size`, `placement` |
-| setup, func, ss_100C_1v60 | met | +0.092 ns | sign-off `slack` |
-| hold, func | met at every corner | +0.321 / +0.122 / +0.052 ns at ss / tt / ff | sign-off `slack` |
-| hold, shift | met at every corner | +0.267 / +0.122 / +0.052 ns at ss / tt / ff | sign-off `slack` |
-| recovery and removal | met | removal +0.139 ns (shift, ff, `rst_apb_n`) | sign-off `slack` |
-| hold and removal, per mode | met at every corner | func +0.321 / +0.122 / +0.052 ns, shift +0.267 / +0.122 / +0.052 ns at ss / tt / ff; SRAM-launched +5.784 ns or more (estimates) | `make hold-report` on the sign-off extraction (runs/hold.rst) |
-| hold buffers | under 8% of cell area | 1.47% (1,829 buffers, 18,308 um2 of 1,247,106 um2) | `make hold-report`, `make check-hold-buffers` |
-| clock-pin slew at tt | 150 ps | 132 ps, no pin over | sign-off `clocks` |
-| port-register window, func | 0.5 ns (pclk 0.6) | 0.21 ns clk_core, 0.12 ns clk_pix, at most 0.14 ns in the others (ss) | sign-off `clocks` |
-| port-register window, shift | 1.2 ns | 0.43 ns (ss) | sign-off `clocks` |
-| clock skew | 0.6 ns | clk_core 0.594 / 0.361 / 0.228 ns, clk_pix 0.388 / 0.220 / 0.148 ns at ss / tt / ff; others at most 0.232 ns | `make check-clock-tree` on the sign-off extraction |
-| clock insertion | 3.5 ns | 5.41 to 6.21 ns at ss (miss), 3.16 to 3.51 ns at tt (clk_core 3.514, miss), 2.10 to 2.27 ns at ff | same |
+| standard cells | about 37,000 (ceiling 74,000) | 85,199 synthesized, 107,074 placed (80,029 without buffers and ties) | sign-off `size`, `placement` |
+| setup, func, ss_100C_1v60 | met | +0.126 ns | sign-off `slack` |
+| hold, func | met at every corner | +0.210 / +0.096 / +0.060 ns at ss / tt / ff | sign-off `slack` |
+| hold, shift | met at every corner | +0.167 / +0.081 / +0.057 ns at ss / tt / ff | sign-off `slack` |
+| recovery and removal | met | removal +0.121 ns (shift, ff, `rst_apb_n`) | sign-off `slack` |
+| hold and removal, per mode | met at every corner | func +0.210 / +0.096 / +0.060 ns, shift +0.167 / +0.081 / +0.057 ns at ss / tt / ff; SRAM-launched +5.837 ns or more (estimates) | `make hold-report` on the sign-off extraction (runs/hold.rst) |
+| hold buffers | under 8% of cell area | 1.48% (1,827 buffers, 18,288 um2 of 1,238,892 um2) | `make hold-report`, `make check-hold-buffers` |
+| clock-pin slew at tt | 150 ps | 133 ps, no pin over | sign-off `clocks` |
+| port-register window, func | 0.5 ns (pclk 0.6) | 0.26 ns clk_core, 0.34 ns clk_rxb, 0.12 ns clk_pix, at most 0.15 ns in the others (ss) | sign-off `clocks` |
+| port-register window, shift | 1.2 ns | 0.37 ns (ss) | sign-off `clocks` |
+| clock skew | 0.6 ns | clk_core 0.528 / 0.318 / 0.194 ns, clk_rxb 0.478 / 0.288 / 0.189 ns, clk_pix 0.390 / 0.220 / 0.148 ns at ss / tt / ff; others at most 0.234 ns | `make check-clock-tree` on the sign-off extraction |
+| clock insertion | 3.5 ns | 5.40 to 6.09 ns at ss (miss), 3.15 to 3.43 ns at tt, 2.09 to 2.23 ns at ff | same |
 | electrical | no slew, capacitance or fanout miss | none at any corner in either mode | sign-off `electrical` |
-| global-route overflow | none before detailed routing | 0 on both routes of the stage, after 15 extra iterations | global-route stage (runs/signoff.rst) |
+| global-route overflow | none before detailed routing | 0 in the global-route stage's final report | global-route stage of the run above |
 | detailed-route violations | none | 0 after every route stage | route stages, sign-off `routing` |
 | antennas | none | 0 | sign-off `antenna` |
-| static IR drop | 3% per rail | 0.80% VDD, 0.63% VSS | sign-off `ir` |
+| static IR drop | 3% per rail | 0.83% VDD, 0.63% VSS | sign-off `ir` |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
 | scan chains | 8, shift through each | 8 of 2,796 to 2,797 flops, pass | `make check-scan-shift` |
 | RTL against synthesized netlist | every point proved | 25,541 of 25,541 (own Yosys proof), and the sign-off rtl check, 6 of 6 items | `make check-rtl-match`, sign-off `rtl` |
-| power | | 172.2 mW at tt on the bench workload | sign-off `power` |
+| power | | 170.9 mW at tt on the bench workload | sign-off `power` |
 | die area | freeze box, 7.679 mm2 | 7.679 mm2 (3,278.88 by 2,341.92 um) | sign-off `goals` |
 
 ## Release
 
 Release 1.0 rests on one `make signoff` run from a clean checkout of the release commit, with
 `signoff run signoff/ring_switch.toml --release` on it if that run gives SIGNOFF PASS and the
-own checks pass. The last full run, that of commit aebc5ba above, gave SIGNOFF PASS, but the
-own clock-tree check failed on insertion delay, and that run's layout stages up to trim4 came
-from earlier builds in the same clone, not from a clean checkout. So `--release` was not run
-and **1.0 is not signed off**: no release has been made. Every item in signoff/pending and
-under "Open" below stands against it.
+own checks pass. The last full run, that of commit 3b65584 above, gave SIGNOFF PASS, but the
+own clock-tree check failed on insertion delay at ss, and the run was not one uninterrupted
+`make signoff` of one checkout (see "Status"). So `--release` was not run and **1.0 is not
+signed off**: no release has been made. Every item in signoff/pending and under "Open" below
+stands against it.
 
 ## RTL freeze
 
@@ -119,11 +119,13 @@ Closed:
   at tt and ff on the database above (runs/hold.rst).
 
 - `make signoff` from a fresh checkout with an empty build folder, end to end in one piece
-  (4 h 23 min, commit a987d4a). Each layout stage runs at a fixed thread count, so that the run rebuilt the
-  recorded layout. The layout of the current flow was built from an empty folder up to the
-  fourth antenna round (commit 0dba166, 5 h 22 min), and its last stages and sign-off by the
-  runs of commits e86a3df and aebc5ba; no single run has yet gone from an empty folder to
-  sign-off on the current flow.
+  (4 h 23 min, commit a987d4a, on the flow of that time). The chain after the detailed route
+  has since been cut from twenty stages to nine (commit 712cb6b), so that such a run fits a
+  working session: the run above built every stage from an empty folder in about 3 h 40 min
+  of layout with another layout run beside it, and the sign-off command took 49 min. Its
+  stages from eco to size gave the same figures, line for line, as a second build of them on
+  copied stages. Each layout stage runs at a fixed thread count, so that a run rebuilds the
+  recorded layout.
 
 - Global-route overflow: the global-route stage had left 148 one-track overflows (64 of its 75
   congested gcells along the top edge of the south data SRAMs), because the pin access
@@ -142,9 +144,10 @@ Closed:
   (-0.070 ns, 3 endpoints), electrical (a clkbuf_1 driving a 700 um net to two SRAM input
   buffers, put there by three ECO rounds running, each buffering on a routed database where a
   new net has no parasitics) and antenna (1 clk_core net). A last ECO round in the sign-off
-  view (flow/eco5.tcl: scan controls held low, its own max/min-RC extraction, sizing only, no
-  new net) and an antenna round after it (flow/antenna5.tcl) closed all three; the sign-off
-  command then passed (runs/signoff.rst, "Sign-off of the flat-read layout, commit e86a3df").
+  view (then flow/eco5.tcl, now flow/size.tcl: scan controls held low, its own max/min-RC
+  extraction, sizing only, no new net) and an antenna round after it closed all three; the
+  sign-off command then passed (runs/signoff.rst, "Sign-off of the flat-read layout, commit
+  e86a3df").
 
 - The own RTL proof on the flat-read netlist: it had left 7 of 25,541 points unproved, the top
   pointer bits of the camera FIFOs of u_cam1 and u_cam2. Its induction cut the cones at every
@@ -159,42 +162,44 @@ Closed:
 Also closed, on the run above: setup and hold in both modes at all three corners, electrical
 limits at every corner, clock-pin slew and the port-register windows in both modes, antennas,
 routing with no violation, DRC, LVS, static IR drop, crossings, and the die area on the
-RTL-freeze box. The clock-tree stage now cuts leaves wider than 200 um by location and puts the
-short domains' port-register leaves into their window, three stages after routing trim the
-skew on a max-RC extraction (runs/clock_tree.rst), and repair works to 10% under the slew and
-capacitance limits after the tree and in the ECO rounds. On the flat-read layout clk_core's
-skew at ss had come out at 0.672 ns; a last skew round on the route (trim4: one delay cell for
-each leaf more than 0.45 ns below the latest, 417 cells) with a hold round after it brought it
-to 0.594 ns, so skew is within 0.6 ns in every domain at every corner (runs/signoff.rst, "Skew
-round on the route, commit aebc5ba").
+RTL-freeze box. Skew is within 0.6 ns in every domain at every corner (clk_core 0.528 ns at
+ss), and insertion is within 3.5 ns in every domain at tt and ff (clk_core 3.427 ns at tt).
+The clock-tree stage cuts leaves wider than 200 um by location and puts the short domains'
+port-register leaves into their window; after routing, a leaf-slew stage and three skew rounds
+on a max-RC extraction follow the first ECO round and its diodes, the last of them giving one
+delay cell to each leaf more than 0.45 ns below the latest (runs/clock_tree.rst,
+runs/signoff.rst). Repair works to 10% under the slew and capacitance limits after the tree
+and in the first ECO round; the last round (flow/size.tcl) sizes drivers and repairs setup in
+the sign-off view and hold with the scan controls free.
 
 Open:
-- Scan enable in the flow's own timing: the flow times scan_en with the scan controls free,
-  and the tree that the global stage builds for it before placement follows netlist order. On
-  the flat-read netlist its farthest flop sat 17 buffers and 11.5 ns from the port at
-  placement (8 buffers and 8.7 ns on the earlier netlist), and the paths from scan_en to flops
-  of the other clocks stayed about 1 ns short in the flow's sessions from the clock tree on,
-  where setup repair stopped on them. Sign-off holds scan_en constant in both modes, so it
-  does not time these paths, but the flow's repair of other paths suffers (runs/signoff.rst,
-  "Flat-read synthesis from an empty folder"). A rebuild of the tree by location at placement,
-  with strong buffers only, gave 9.2 ns on a trial and is not in the flow.
-- Insertion delay: no domain meets 3.5 ns at the slow corner (5.41 to 6.21 ns on the sign-off
-  extraction of the run of commit aebc5ba), since the stages above the taps drive 300 to 900 um
-  arms at 0.5 to 1.0 ns each and the far registers lie 3.7 mm from the clk_core pin
-  (runs/clock_tree.rst). At tt clk_core reads 3.514 ns, the others 3.16 to 3.27 ns; at ff every
-  domain is under 2.3 ns (signoff/pending, row "clock-tree").
-- Skew margin: clk_core's 0.594 ns at ss leaves 0.006 ns. Eight leaves of tap 11 stand 700 um
-  from the feed that the first skew round gave them (6.19 to 6.21 ns); the last skew round
-  lifted the early leaves instead, and each delay cell makes its siblings earlier by up to
-  0.14 ns.
-- Setup margin: +0.092 ns at ss on the run of commit aebc5ba (a scan input path); the
-  descriptor read-data paths read +0.145 ns; hold at ff +0.052 ns.
-- The flow's ECO stages: the first four rounds buffer on the routed database, where a new net
-  has no parasitics until it is routed, and time scan_en with the scan controls free; a full
-  round after the last skew round stopped in setup repair on RSZ-0074, so that round repairs
-  hold only. eco5 and eco7 close what is left in the sign-off view. eco5 and eco6 repeat the
-  extraction and rerouting code of flow/eco.tcl, and trim4 that of flow/trim.tcl, which are
-  inputs of built stages and were left as they are.
+- Scan enable in the flow's own timing: the tree that the global stage builds for scan_en
+  before placement follows netlist order. On the flat-read netlist its farthest flop sat 17
+  buffers and 11.5 ns from the port at placement (8 buffers and 8.7 ns on the earlier
+  netlist), and with the scan controls free the paths from scan_en to flops of the other
+  clocks stay about 1 ns short (-0.817 ns at the first ECO round of the run above). Sign-off
+  holds scan_en constant in both modes and does not time these paths; since commit 712cb6b the
+  ECO rounds repair setup in the sign-off view and only hold with the controls free, so these
+  paths no longer steer the repair. A rebuild of the tree by location at placement, with
+  strong buffers only, gave 9.2 ns on a trial and is not in the flow.
+- Insertion delay: no domain meets 3.5 ns at the slow corner (5.40 to 6.09 ns on the sign-off
+  extraction of the run of commit 3b65584), since the stages above the taps drive 300 to
+  900 um arms at 0.5 to 1.0 ns each and the far registers lie 3.7 mm from the clk_core pin
+  (runs/clock_tree.rst). At tt every domain is within 3.5 ns (clk_core 3.427 ns), at ff under
+  2.3 ns (signoff/pending, row "clock-tree").
+- Skew margins at ss: clk_core 0.528 ns and clk_rxb 0.478 ns against 0.6 ns. clk_rxb's rose
+  from 0.23 ns on the run of commit aebc5ba: the first skew round hung ten late leaves on one
+  new feed, which left them late.
+- Setup margin: +0.126 ns at ss on the run of commit 3b65584 (a descriptor read-data path);
+  hold at ff +0.057 ns (shift) and +0.060 ns (func).
+- The flow's ECO stages: the first round (flow/eco.tcl) buffers on the routed database, where a
+  new net has no parasitics until it is routed; on the run of commit 3b65584 seven of its
+  ``clkbuf_1`` wire buffers came out at up to 4.18 ns of slew, and the last round sized them
+  to ``clkbuf_4``. flow/eco.tcl and flow/size.tcl share their extraction and rerouting code,
+  and flow/trim3.tcl shares that of flow/trim.tcl (the duplicates listing); they were left
+  as they are, since they are inputs of the recorded layout's stages.
+- The run above was not one uninterrupted `make signoff` of one checkout (see "Status"); a
+  run of a landed commit in one piece, which on this flow fits a working session, is next.
 - No release has been made (see "Release").
 - Metal fill is left to the chip: the stream's layer map puts fill on the wrong layers.
 - The cell count is more than twice the estimate, because storage is in flops and the reorder
@@ -232,14 +237,16 @@ The function checks alone, without the layout:
 
 `make signoff` builds the layout and its views from a clean checkout, runs the sign-off
 command in full with our own checks beside it, and then the own checks that read the sign-off
-extraction (scripts/signoff_steps.sh). From an empty build folder it took 4 h 23 min at
-THREADS=14 on this machine (commit a987d4a), 3 h 34 min of it the layout. Other
+extraction (scripts/signoff_steps.sh). On the flow of commit 3b65584, built from an empty
+folder (runs/signoff.rst, "Nine-stage flow from an empty folder, commit 3b65584"), the layout
+took about 3 h 40 min with another layout run sharing the machine, and the sign-off command
+about 50 min at THREADS=14. Other
 targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds`,
 `make views`, `make hold-report`, `make model` (needs rumur). Each layout stage runs at a
 fixed thread count, the one that built the recorded layout (8 for synthesis up to placement,
-12 from the clock tree to the leaf stage, 7 for the trim stages, eco4 and antenna4, 14 for the
-final stage), since a placement or routing step is only known to repeat its result at the
-same count.
+12 from the clock tree to the last antenna round, 14 for the final stage), since a placement
+or routing step is only known to repeat its result at the same count; two builds of the
+stages after the detailed route at these counts gave the same figures at every stage.
 THREADS (8 unless set, `make signoff THREADS=14`) sets the sign-off command's jobs, the own
 checks and the views. Each stage is keyed on the content of its inputs and reruns only when
 they change. `build/` may be a link to
