@@ -246,7 +246,7 @@ targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 fixed thread count, the one that built the recorded layout (8 for synthesis up to placement,
 12 from the clock tree to the last antenna round, 14 for the final stage), since a placement
 or routing step is only known to repeat its result at the same count; two builds of the
-stages after the detailed route at these counts gave the same figures at every stage.
+stages from eco to size at these counts gave the same figures at every stage.
 THREADS (8 unless set, `make signoff THREADS=14`) sets the sign-off command's jobs, the own
 checks and the views. Each stage is keyed on the content of its inputs and reruns only when
 they change. `build/` may be a link to
