@@ -74,8 +74,8 @@ set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core -max 5.0 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 # In the flow the scan controls switch only between shift and capture, with the clocks
-# stopped, so they get the whole core period to reach their thousands of pins. Shift mode
-# holds them to 40% of its own period.
+# stopped, so they get the whole core period to reach their thousands of pins. Both sign-off
+# modes hold them by case analysis, so neither mode times them.
 if {[info exists ::scan_controls_free] && $::scan_controls_free} {
     set_input_delay {*}$core -max 0.0 [get_ports {scan_en test_mode}]
     set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]

@@ -11,6 +11,7 @@ module cam_packet_builder
   input  logic enable,
   input  logic pix_rst_n,
   input  logic [3:0] write_gray,
+  input  logic [3:0] lost_gray,
   input  logic [ENTRIES-1:0][ENTRY_BITS-1:0] entries,
   output logic [3:0] read_gray,
 
@@ -40,6 +41,9 @@ module cam_packet_builder
 
   logic pixel_running;
   logic [3:0] write_gray_sync;
+  logic [3:0] lost_gray_sync;
+  logic [3:0] lost_sync_binary;
+  logic [3:0] lost_counted;                // lost lines counted in OVERRUN
   logic [3:0] read_binary;
   logic [3:0] read_binary_next;
 
@@ -91,6 +95,15 @@ module cam_packet_builder
       .rst_n(rst_n),
       .d(write_gray[i]),
       .q(write_gray_sync[i])
+    );
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : gen_lost_count
+    sync_cell #(.STAGES(3)) u_sync_lost_count (
+      .clk(clk),
+      .rst_n(rst_n),
+      .d(lost_gray[i]),
+      .q(lost_gray_sync[i])
     );
   end
 
@@ -209,11 +222,28 @@ module cam_packet_builder
       end
     end
 
+  // OVERRUN
+  // One count for each lost line, taken from the pixel side's Gray count of lost lines one at a time.
+  // Lines are lost at most one a pixel cycle, which is longer than a core cycle, so the counted lines
+  // keep up with the lost ones.
+  always_comb begin
+    lost_sync_binary[3] = lost_gray_sync[3];
+    for (int i = 2; i >= 0; i--)
+      lost_sync_binary[i] = lost_sync_binary[i + 1] ^ lost_gray_sync[i];
+  end
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
+      lost_counted <= 4'd0;
       overrun <= 1'b0;
-    else
-      overrun <= cut;
+    end else if (!pixel_running) begin
+      lost_counted <= 4'd0;
+      overrun <= 1'b0;
+    end else begin
+      overrun <= lost_sync_binary != lost_counted;
+      if (lost_sync_binary != lost_counted)
+        lost_counted <= lost_counted + 4'd1;
+    end
 
   // PACKET STORAGE
   for (genvar b = 0; b < 2; b++) begin : gen_buffer

@@ -36,6 +36,7 @@ module cam_packetizer
   localparam int ENTRY_BITS = 72;          // word, flags, channel and overflow mark of a FIFO entry
 
   logic [3:0] write_gray;
+  logic [3:0] lost_gray;
   logic [3:0] read_gray;
   logic [7:0][ENTRY_BITS-1:0] entries;
 
@@ -53,6 +54,7 @@ module cam_packetizer
     .channel(channel),
     .read_gray(read_gray),
     .write_gray(write_gray),
+    .lost_gray(lost_gray),
     .entries(entries)
   );
 
@@ -63,6 +65,7 @@ module cam_packetizer
     .enable(enable),
     .pix_rst_n(pix_rst_n),
     .write_gray(write_gray),
+    .lost_gray(lost_gray),
     .entries(entries),
     .read_gray(read_gray),
     .packet_valid(packet_valid),

@@ -18,6 +18,7 @@ module cam_pixel_writer
   input  logic [1:0] channel,
   input  logic [3:0] read_gray,
   output logic [3:0] write_gray,
+  output logic [3:0] lost_gray,            // Gray count of lines that lost a word
   output logic [ENTRIES-1:0][ENTRY_BITS-1:0] entries
 );
 
@@ -44,6 +45,7 @@ module cam_pixel_writer
   logic pending_line_start;
   logic [1:0] line_channel;
   logic [3:0] write_binary;
+  logic [3:0] lost_binary;
 
   logic line_begin;
   logic line_finish;
@@ -52,7 +54,9 @@ module cam_pixel_writer
   logic entry_ready;
   logic fifo_full;
   logic write;
+  logic lose;
   logic [3:0] write_binary_next;
+  logic [3:0] lost_binary_next;
   logic [ENTRY_BITS-1:0] entry;
   logic [ENTRIES-1:0] entry_clk;
 
@@ -102,7 +106,9 @@ module cam_pixel_writer
   assign entry_ready = accept & (pair | line_finish);
   assign fifo_full = write_gray == {~read_gray_sync[3:2], read_gray_sync[1:0]};
   assign write = entry_ready & ~fifo_full;
+  assign lose = entry_ready & fifo_full;
   assign write_binary_next = write_binary + 4'd1;
+  assign lost_binary_next = lost_binary + 4'd1;
 
   always_comb begin
     entry = '0;
@@ -123,7 +129,9 @@ module cam_pixel_writer
   end
 
   // A start pixel discards a half word left by a line without its end flag. A word that finds the FIFO
-  // full is lost with the rest of its line, and the next word written carries the overflow mark.
+  // full is lost with the rest of its line: the loss advances the Gray count of lost lines, which the
+  // core side counts in OVERRUN, and the next word written carries the overflow mark, which drops the
+  // packet being assembled. Lines arrive at most one a pixel cycle, slower than the core side counts.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       wait_line <= 1'b1;
@@ -134,14 +142,18 @@ module cam_pixel_writer
       line_channel <= 2'd0;
       write_binary <= 4'd0;
       write_gray <= 4'd0;
+      lost_binary <= 4'd0;
+      lost_gray <= 4'd0;
     end else if (!core_running) begin
       wait_line <= 1'b1;
       overflow_mark <= 1'b0;
       pending_valid <= 1'b0;
       write_binary <= 4'd0;
       write_gray <= 4'd0;
+      lost_binary <= 4'd0;
+      lost_gray <= 4'd0;
     end else if (accept) begin
-      wait_line <= entry_ready & fifo_full;
+      wait_line <= lose;
       pending_valid <= ~pair & ~line_finish;
       if (~pair) begin
         pending_frame_start <= frame_start_q;
@@ -154,6 +166,10 @@ module cam_pixel_writer
       if (write) begin
         write_binary <= write_binary_next;
         write_gray <= write_binary_next ^ (write_binary_next >> 1);
+      end
+      if (lose) begin
+        lost_binary <= lost_binary_next;
+        lost_gray <= lost_binary_next ^ (lost_binary_next >> 1);
       end
     end
 

@@ -506,11 +506,12 @@ module policer
   assign room_a = ~room_left_a[6] & room_left_a[5:0] >= 6'(packet_words);
   assign room_b = ~room_left_b[6] & room_left_b[5:0] >= 6'(packet_words);
   assign room_ok = ring ? room_b : room_a;
-  assign admit = enable & stage5_allowed & charge_ok;
+  // A packet is taken only while the switch is enabled, and is then passed or counted.
+  assign admit = stage5_allowed & charge_ok;
   assign pass = stage5.packet & admit & room_ok;
   assign drop = stage5.packet & ~pass;
   assign drop_full = stage5.packet & admit & ~room_ok;
-  assign drop_rate = stage5.packet & enable & ~(stage5_allowed & charge_ok);
+  assign drop_rate = stage5.packet & ~(stage5_allowed & charge_ok);
   assign new_tokens = pass ? charged : refill;
 
   // A promise ends at the edge that writes its word, the edge at which ins_free takes the word up.
@@ -675,7 +676,7 @@ module policer
         assert (stage5_tokens == {1'b0, writeback_tokens})
         else $error("policer: stream %0d missed the bucket of the previous update", stage5.stream);
       if (stage5.packet)
-        assert (pass == (enable && stage5_allowed && reference[25] && room_ok))
+        assert (pass == (stage5_allowed && reference[25] && room_ok))
         else $error("policer: stream %0d decision differs from the unpipelined bucket", stage5.stream);
     end
 

@@ -5,7 +5,6 @@ module reorder
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   test_mode,
-  input  logic                   enable,
   input  logic [15:0]            age_limit,
   input  logic [5:0]             slot_limit,
   // drop paths from the crossbar
@@ -59,7 +58,6 @@ module reorder
   reorder_writer u_writer_a (
     .clk              (clk),
     .rst_n            (rst_n),
-    .enable           (enable),
     .drop_valid       (drop_valid_a),
     .drop_data        (drop_data_a),
     .drop_start       (drop_start_a),
@@ -90,7 +88,6 @@ module reorder
   reorder_writer u_writer_b (
     .clk              (clk),
     .rst_n            (rst_n),
-    .enable           (enable),
     .drop_valid       (drop_valid_b),
     .drop_data        (drop_data_b),
     .drop_start       (drop_start_b),

@@ -4,7 +4,6 @@ module reorder_writer
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 enable,
   // drop path from the crossbar
   input  logic                 drop_valid,
   input  logic [WORD_BITS-1:0] drop_data,
@@ -71,8 +70,10 @@ module reorder_writer
   assign overflow = open_q && (index_q == 3'd0);
   assign single_word = header && drop_end;
 
-  // A one-word packet closes in its header cycle, so without queue room it takes no slot.
-  assign take = header && enable && slot_free && (arrival_room || !drop_end);
+  // The header decode has chosen take-off for every header here, so each one is written to
+  // a slot or counted in SLOT_DROP. A one-word packet closes in its header cycle, so without
+  // queue room it takes no slot.
+  assign take = header && slot_free && (arrival_room || !drop_end);
   assign take_slot = new_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -124,8 +125,8 @@ module reorder_writer
     if (!rst_n) begin
       slot_drop <= '0;
     end else begin
-      slot_drop[0] <= (header && enable && !header_egress && !take) || (lost && !slot_q[5]);
-      slot_drop[1] <= (header && enable && header_egress && !take) || (lost && slot_q[5]);
+      slot_drop[0] <= (header && !header_egress && !take) || (lost && !slot_q[5]);
+      slot_drop[1] <= (header && header_egress && !take) || (lost && slot_q[5]);
     end
   end
 

@@ -470,7 +470,6 @@ module ring_switch (
     .clk           (clk_core),
     .rst_n         (rst_core_sync_n),
     .test_mode     (test_mode),
-    .enable        (enable),
     .age_limit     (age_limit),
     .slot_limit    (slot_limit),
     .drop_valid_a  (drop_valid_a),
