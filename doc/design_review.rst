@@ -5,7 +5,8 @@ The plan of the ring switch was reviewed against the requirements before any
 design work, by working concrete cases through it and recomputing its budgets.
 Findings DR1 to DR20 come from the first review and SR1 to SR5 from a second
 one. DR21 to DR25 come from the review of the revised clock distribution,
-SRAM interface and size, after the first layout. Every change that these fixes made to the architecture was then worked
+SRAM interface and size, after the first layout. DR26 is a fault in the
+forced-idle rule found after the layout, and it is open. Every change that these fixes made to the architecture was then worked
 through a case of its own, listed as C1 to C5. Each row gives the failing
 case, its severity, the fix or the reason for none, and the bench run, model
 or flow step that covers it. The first review also worked through scan shift
@@ -406,3 +407,17 @@ showed no fault.
        3f5cd98, a987d4a, 93ddaa1, e86a3df, aebc5ba and 3b65584,
        7.6789 mm2 against 7.6789 mm2 (7.7316 on the run of commit 74d5cf6).
        Closed.
+   * - DR26
+     - An upstream switch 200 ppm faster and backlogged postpones its forced
+       idles and sends runs of about 4,000 words with one idle between them.
+       A run of 4,096 upstream cycles lasts 4,095.18 of ours, and we send
+       our own idle once a run, so our transit buffer gains about 0.82 words
+       a run. From D − 3 words, back-to-back runs overflow it in the fourth
+       run. The reservation cap bounds the rate of every hop but not the
+       bursts that can keep a hop saturated that long.
+     - serious
+     - None yet. The forced-idle rule has to be changed so that a switch
+       that receives runs at the limit sends fewer idles than its upstream,
+       or the runs have to be bounded below what the transit buffer absorbs.
+     - Found by reasoning on the forced-idle rule. No bench run covers it.
+       Open.

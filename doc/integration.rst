@@ -206,8 +206,10 @@ The chip uses the chains as follows:
 * ``scan_en`` high to shift. Shift runs at 25 MHz, with all five clock ports
   driven from one scan clock.
 * Data enters on ``scan_in[7:0]`` and leaves on ``scan_out[7:0]``. In shift
-  every port, resets included, has 40% of the 40 ns period outside the
-  block, because the tester drives them in step with the scan clock.
+  every port but ``scan_en`` and ``test_mode``, resets included, has 40% of
+  the 40 ns period outside the block, because the tester drives them in step
+  with the scan clock. ``scan_en`` and ``test_mode`` are static in both
+  modes and not timed.
 * The resets must be held inactive while shifting.
 * Chains cross clock domains through lockup latches, so the five clock pins
   must be fed from the one scan clock with the skew the chip's tree gives,

@@ -200,8 +200,9 @@ Ports
      - south
 
 A budget is the delay outside the block, counted from the mean clock arrival
-at the port registers, with a minimum of zero. In ``shift`` every port has
-40% of the 40 ns scan clock period. Inputs are driven by
+at the port registers, with a minimum of zero. In ``shift`` every port but
+``scan_en`` and ``test_mode``, which are static in both modes and not timed,
+has 40% of the 40 ns scan clock period. Inputs are driven by
 ``sky130_fd_sc_hd__buf_4``, clock inputs by ``sky130_fd_sc_hd__clkbuf_8``,
 and every output carries 10 fF.
 
@@ -250,7 +251,9 @@ to 7 payload words, sent on consecutive cycles. A receiver still deletes an
 idle inside a packet and keeps the packet open. The switch sends one only if
 the next word of a through packet is late. A start word that arrives while a
 packet is still open closes the open packet as aborted (the receiver emits an
-abort word first) and opens the new one. A transmitter sends valid idle words
+abort word first) and opens the new one. Each start inside an open packet
+needs an idle from upstream before the next such start, and one after the
+packet it opens. A transmitter sends valid idle words
 whenever nothing is eligible, so ``txa_valid`` and ``txb_valid`` are low only
 while the core is in reset. The transmitter's forced-idle and hop rules are in
 the Ring switch specification, section Ring path.
@@ -487,7 +490,7 @@ returns a whole value, never one torn by a carry.
    * - 8 to 11
      - 0x120 to 0x12C
      - OVERRUN cam0 to cam3
-     - Packets dropped by a packetizer with both packet buffers full
+     - Lines that lost words to a full crossing FIFO, one count per line
    * - 12
      - 0x130
      - REMOVED_A
@@ -563,6 +566,9 @@ Where requests meet
        one bank, a port starting a packet waits for the other's packet to
        end, and otherwise they take turns word by word. Each port's words keep
        their order.
+   * - Two packets of one stream that end on both rings about together
+     - They enter the merge in the order in which their last words arrive,
+       ring A first when both end in one cycle.
    * - Arrival and departure on one descriptor
      - Both pass the one read-modify-write pipeline in turn, and each sees the
        other's result. A queue drained of its last packet and then given an

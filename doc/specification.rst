@@ -230,15 +230,21 @@ more than D − 3 words. Postponement ends once the run reaches
 FORCED_IDLE_LIMIT − 7 words, so that with the longest packet the run never
 exceeds 4,095 packet words.
 
-The postponement covers a backlogged upstream switch whose clock is 200 ppm
-faster. It sends 511 words in 512 of its cycles, which is 511.1 words in 512
-of ours, while we also owe our own forced idle. The transit buffer gains a
-word about every 5,000 cycles, and once only the pipeline slack is left it
-would lose a through word. A postponed idle goes out when a gap from upstream
-lets the transit buffer fall to D − 3 words. Such gaps arrive about every 512
-words, because the upstream switch forces its own idles. At the limit of
-4,095 words the downstream receive FIFO has gained 4,095 x 200 ppm = 0.82
-words, less than one, so the limit keeps a safe margin against the 5,000.
+A postponed idle goes out when a gap from upstream lets the transit buffer
+fall to D − 3 words. At the limit of 4,095 words the downstream receive FIFO
+has gained 4,095 x 200 ppm = 0.82 words, less than one, so the limit keeps a
+safe margin against the 5,000.
+
+A backlogged upstream switch whose clock is 200 ppm faster can also postpone
+its idles, and then sends runs of up to 4,095 words with one idle between
+them. While we send our own idle once a run, our transit buffer gains about
+0.82 words a run. Starting from D − 3 words it absorbs a single such run,
+but back-to-back runs of about 4,000 words overflow it in about the fourth
+run. The
+reservation cap bounds the rate of every hop, but not the bursts that can
+keep a hop saturated for that long, so we have not shown that a ring of
+conforming switches never sends such runs. This is an open fault (DR26 in the
+design review), and through words can be lost on the ring until it is fixed.
 
 Reservation cap
 ~~~~~~~~~~~~~~~
@@ -513,8 +519,8 @@ After the release of the core reset the policer writes zero to all 256 words
 of the stream table and both bucket SRAMs through port 0, and the reorder unit
 clears its descriptors alike. This takes ``CLEAR_CYCLES`` (256) cycles. Until
 both clears end, STATUS.clear_busy reads 1, stream-table accesses end with an
-error and CONTROL.enable cannot be set. A cleared bucket has a stamp of zero,
-so the first packet of a stream refills it to its burst.
+error and CONTROL.enable cannot be set. A cleared bucket holds no tokens and
+fills at the stream's rate from the time its entry is written.
 
 
 Camera packetizer
@@ -557,7 +563,12 @@ and the per-slot links and sequence numbers are in flops, about 1,500 of
 them. A queue per stream per ring means that a stream waiting for its other
 ring never blocks another stream. A stream holding SLOT_LIMIT slots has
 further arrivals dropped and counted in SLOT_DROP. An aborted packet frees its
-slot and is not queued.
+slot and is not queued. A slot returns to the free list when its packet's last
+word leaves the bank.
+
+Egress drops no packet for want of a slot while the streams of each port keep
+within 997 per mille of its rate over both rings, their bursts fit in its 32
+slots per bank, and its ``egN_ready`` is high.
 
 Merge
 ~~~~~
@@ -576,7 +587,9 @@ whose numbers start again at 0 and must not be discarded.
 A split stream carries even numbers on ring A and odd numbers on ring B, and
 waits on the queue of ring(E):
 
-* If that queue's head carries E, it departs and E advances.
+* If that queue's head carries E, it waits on its port's ready list, and E
+  advances when the port takes it. A reload meanwhile drops it with the rest
+  of the queue.
 * If the head is ahead of E, E is proven lost, because each ring keeps its
   order. E is skipped at once. When the other queue's head is also ahead,
   every number below the nearer of the two heads is lost, and they are all
@@ -585,11 +598,13 @@ waits on the queue of ring(E):
   waited more than AGE_LIMIT core cycles, E is skipped, and E + 1 with it
   unless the other queue's head carries E + 1. The wait is measured in steps
   of 16 cycles and rounded up, so a stream never skips early, and the skip
-  comes at the unit's next check of the waiting stream.
+  comes at the unit's next check of the waiting stream. After a skip the wait
+  starts again.
 * An arrival behind E is discarded and counted in LATE. When the last arrival
   of the stream on the other ring was also behind E, E is reloaded with this
   arrival's number and the arrival is queued. Behind arrivals on both rings
-  mean that the source or the destination has restarted.
+  mean that the source or the destination has restarted. A reload clears the
+  behind marks of both rings.
 * A queued head found behind E, after a reload or a skip, is discarded and
   counted in LATE.
 * A reload must also drop every packet queued for the stream before it and
@@ -597,9 +612,10 @@ waits on the queue of ring(E):
   new E and leave after newer packets (E = 10, packet 12 queued on ring A,
   then 140 on A and 141 on B). The ring protocol model holds this rule. The
   unit marks the stream's queued slots at the reload and discards the marked
-  queue heads one at a time before the merge goes on. A packet already chosen
-  to leave when the reload comes still leaves, and its departure does not
-  move the reloaded E.
+  queue heads one at a time, about 8 to 9 core cycles each, before the merge
+  goes on. A packet already chosen to leave when the reload comes still
+  leaves, and its departure does not move the reloaded E. The discards begin
+  once that packet has left its port.
 
 AGE_LIMIT must exceed the largest difference in delivery time between the two
 rings of a split stream. With a smaller limit a packet can arrive after it was
@@ -921,7 +937,7 @@ Budgets
    * - Clock uncertainty
      - setup 3% of each period, hold 50 ps
    * - On-chip variation
-     - 5% on cells and nets, 10% on the SRAM macros
+     - 5% on cells and nets, on the SRAM macros 10% late and 35% early
    * - Insertion delay, every domain
      - at most 3.5 ns, 3.0 ns planned for ``clk_core``
    * - Skew within a domain
@@ -932,8 +948,9 @@ Budgets
      - 46%
    * - Static IR drop per rail
      - 3%, each SRAM at Liberty power plus 4 mW
-   * - Ring throughput
-     - at least 995 per mille
+   * - Ring throughput, through traffic from a saturated upstream
+     - at least 995 per mille. Local insertion is bounded by the admission
+       rule (at D = 16 about 0.64 words a cycle), not by this figure.
    * - Through latency, transit buffer empty
      - at most 11 core cycles
    * - Cell count

@@ -51,8 +51,8 @@ reason = "the last flop of a scan chain drives its scan_out port, which nothing 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.acknowledge", "u_apb_regs.request", "u_cam*.read_gray", "u_cam*.u_packet_builder.write_gray", "u_rx_fifo_a.write_binary_q[3]", "u_rx_fifo_a.write_gray_q", "u_rx_fifo_b.write_binary_q[3]", "u_rx_fifo_b.write_gray_q"]
-reason = "APB request and acknowledge toggles and the FIFOs' Gray pointers; synthesis merges a pointer's top Gray bit with its equal binary bit, and the camera FIFOs' pointer flops (u_packet_builder.read_gray and u_pixel_writer.write_gray in the RTL) carry the name of the wire that takes them to the other side's synchronizer"
+from = ["u_apb_regs.acknowledge", "u_apb_regs.request", "u_cam*.read_gray", "u_cam*.u_packet_builder.write_gray", "u_cam*.lost_gray", "u_rx_fifo_a.write_binary_q[3]", "u_rx_fifo_a.write_gray_q", "u_rx_fifo_b.write_binary_q[3]", "u_rx_fifo_b.write_gray_q"]
+reason = "APB request and acknowledge toggles, the FIFOs' Gray pointers and the camera packetizers' Gray counts of lost lines; synthesis merges a pointer's top Gray bit with its equal binary bit, and the camera FIFOs' pointer flops (u_packet_builder.read_gray, u_pixel_writer.write_gray and u_pixel_writer.lost_gray in the RTL) carry the name of the wire that takes them to the other side's synchronizer"
 
 [[crossing]]
 scheme = "reset"
