@@ -39,9 +39,10 @@ puts "clock pins read: $read; over [format %.0f [expr {$limit * 1000}]] ps: [lle
 
 load_tree_stage $::env(STAGE_INPUT)
 set block [ord::get_db_block]
+# The stage runs as a script, where a top-level return is an error, so a clean route exits.
 if {[dict size $over] == 0} {
     save_stage $::env(STAGE_OUTPUT)
-    return
+    exit
 }
 
 # ROOM FOR THE NEW DRIVERS
