@@ -171,7 +171,7 @@ keep its own drop to the feed points within 2.1% of the supply on each rail.
 Scan
 ----
 
-The block has eight scan chains of 2,796 or 2,797 flops (22,370 in all),
+The block has eight scan chains of 2,807 or 2,808 flops (22,462 in all),
 stitched by placement in the global stage and balanced within one flop. Six
 chains stay in clk_core. The other two cross domains through negative-level
 lockup latches (``sky130_fd_sc_hd__dlxtn``), one at each crossing, each clocked
@@ -198,7 +198,7 @@ from the leaf of the flop that drives it.
      - clk_pix, clk_rxa, clk_rxb, pclk
      - three
 
-The 49 synchronizer first stages are scan flops too, but no chain ends on one.
+The 64 synchronizer first stages are scan flops too, but no chain ends on one.
 The chip uses the chains as follows:
 
 * ``test_mode`` high throughout test, which takes the resets straight from

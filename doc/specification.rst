@@ -537,7 +537,8 @@ one packet can wait for the policer while the next assembles. While both are
 busy, words wait in the crossing FIFO. A word that finds that FIFO full is
 lost with the rest of its line, the packet being assembled is dropped and
 OVERRUN is counted. The packetizer then starts again at the next line start.
-Packets completed while the switch is not enabled are discarded. After any
+A packet that the policer has not taken when the switch is disabled, or that
+completes while it is disabled, is discarded uncounted. After any
 reset that cuts a packet, the packetizer restarts at the next line start.
 
 

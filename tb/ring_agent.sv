@@ -10,6 +10,7 @@
   localparam logic [1:0] KIND_FILL = 2'd0;      // idle or empty cycle
   localparam logic [1:0] KIND_THROUGH = 2'd1;   // expected on the transmit port
   localparam logic [1:0] KIND_GONE = 2'd2;      // taken off, removed or deleted
+  localparam logic [1:0] KIND_EITHER = 2'd3;    // taken off or forwarded, whichever the route chose
 
   typedef struct packed {
     ring_word_t word;
@@ -72,6 +73,7 @@
   ring_word_t through_expect [2][$];
   real through_time [2][$];
   bit through_measure [2][$];
+  bit through_optional [2][$];
   int rx_run_words [2] = '{0, 0};
   bit rx_open [2] = '{1'b0, 1'b0};
   logic [1:0] rx_open_kind [2];
@@ -102,10 +104,11 @@
     return item;
   endfunction
 
-  function automatic void expect_through(int r, ring_word_t word);
+  function automatic void expect_through(int r, ring_word_t word, bit optional = 1'b0);
     through_expect[r].push_back(word);
     through_time[r].push_back($realtime);
     through_measure[r].push_back(rx_measure);
+    through_optional[r].push_back(optional);
   endfunction
 
   function automatic ring_word_t rx_step(int r);
@@ -118,6 +121,7 @@
     accepted = (r ? rst_rxb_n : rst_rxa_n) && rst_core_n;
     if (item.abort_first && open_kind == KIND_THROUGH && accepted) expect_through(r, abort_word());
     if (item.kind == KIND_THROUGH && accepted) expect_through(r, item.image);
+    if (item.kind == KIND_EITHER && accepted) expect_through(r, item.image, 1'b1);
     return item.word;
   endfunction
 

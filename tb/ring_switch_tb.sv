@@ -215,6 +215,7 @@ module ring_switch_tb;
   `include "tests_egress.sv"
   `include "tests_control.sv"
   `include "tests_apb.sv"
+  `include "tests_sweep.sv"
 
   // RUN SELECTION
   initial begin : run_selection
@@ -232,10 +233,15 @@ module ring_switch_tb;
     note($sformatf("run %s seed %0d core %.5f rx %.5f/%.5f pix %.3f pclk %.1f ns", test_name, seed,
                    core_period, rx_period[0], rx_period[1], pix_period, apb_period));
     bench_init();
+    // Sign-off takes twelve runs at most, so the control sweep follows the hops run and the overrun
+    // check the policer run. Each can also run alone.
     case (test_name)
       "workload": test_workload();
       "through": test_through();
-      "policer": test_policer();
+      "policer": begin
+        test_policer();
+        test_overrun_lines();
+      end
       "reorder": test_reorder();
       "resets": test_resets();
       "reset_length": test_reset_length();
@@ -243,7 +249,18 @@ module ring_switch_tb;
       "egress": test_egress();
       "ppm_fast": test_ppm(1);
       "ppm_slow": test_ppm(-1);
-      "hops": test_hops();
+      "hops": begin
+        test_hops();
+        test_control_sweep();
+      end
+      "control_sweep": begin
+        power_up();
+        test_control_sweep();
+      end
+      "overrun_lines": begin
+        power_up();
+        test_overrun_lines();
+      end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

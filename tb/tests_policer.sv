@@ -246,3 +246,74 @@
     stop_rings();
     burst_words = '{0, 0};
   endtask
+
+  // OVERRUN RUN
+  // One-pixel lines on all four cameras, so each line is a one-word packet, with 0 to 4 pixel cycles
+  // of blanking between lines. The crossing FIFOs overflow, and every lost line must count once in
+  // OVERRUN: lines sent = passed + RATE_DROP + FULL_DROP + OVERRUN for each camera. The traffic stops
+  // and settles before the counters are read, so no count is still crossing.
+  localparam int OVERRUN_CYCLES = 6000;
+  localparam int OVERRUN_STREAM = 230;
+
+  task automatic overrun_interval(string where, int blanking);
+    int lines;
+    longint sent [4];
+    longint passed_base [4];
+    lines = int'(OVERRUN_CYCLES * core_period / pix_period) / (1 + blanking);
+    /* verilator unroll_disable */
+    for (int c = 0; c < 4; c++) begin
+      passed_base[c] = loc_passed[c];
+      sent[c] = lines;
+    end
+    mark_camera_counters();
+    /* verilator unroll_disable */
+    for (int c = 0; c < 4; c++) begin
+      push_blank(c, c);
+      /* verilator unroll_disable */
+      for (int k = 0; k < lines; k++) begin
+        push_line(c, 0, 1, 1'b0, 1'b0);
+        push_blank(c, blanking);
+      end
+    end
+    wait_cameras_idle();
+    wait_core(300);
+    resolve_locals(1'b1);
+    if (loc_cam.size() > 65536) fail("more camera packets than the pixel values can number");
+    read_camera_counters();
+    /* verilator unroll_disable */
+    for (int c = 0; c < 4; c++) begin
+      longint passed;
+      longint lost;
+      passed = loc_passed[c] - passed_base[c];
+      lost = sent[c] - passed - count_delta(COUNT_RATE_DROP + c) - count_delta(COUNT_FULL_DROP + c);
+      note($sformatf("%s, blanking %0d, camera %0d: %0d lines sent, %0d passed, RATE_DROP %0d, FULL_DROP %0d, %0d lost, OVERRUN %0d",
+                     where, blanking, c, sent[c], passed, count_delta(COUNT_RATE_DROP + c),
+                     count_delta(COUNT_FULL_DROP + c), lost, count_delta(COUNT_OVERRUN + c)));
+      if (count_delta(COUNT_OVERRUN + c) != lost)
+        fail($sformatf("%s, blanking %0d: camera %0d lost %0d lines, OVERRUN%0d rose by %0d", where, blanking, c, lost,
+                       c, count_delta(COUNT_OVERRUN + c)));
+    end
+  endtask
+
+  task automatic test_overrun_lines();
+    watchdog_cycles = core_cycle + 70000;
+    set_control(1'b1, 3'd1);
+    /* verilator unroll_disable */
+    for (int c = 0; c < 4; c++) begin
+      cam_must_pass[c] = 1'b0;
+      set_camera_map(c, {4{8'(OVERRUN_STREAM + c)}});
+      set_stream(OVERRUN_STREAM + c, stream_word(1'b0, c < 2 ? 0 : 1, 0, local_dest, 511, 65535));
+    end
+    wait_core(100);
+
+    // Streams disabled: every line that reaches the policer counts in RATE_DROP.
+    /* verilator unroll_disable */
+    for (int blanking = 0; blanking <= 4; blanking++) overrun_interval("streams disabled", blanking);
+
+    // Streams enabled: lines pass, or are dropped for rate or a full insertion buffer.
+    /* verilator unroll_disable */
+    for (int c = 0; c < 4; c++)
+      set_stream(OVERRUN_STREAM + c, stream_word(1'b1, c < 2 ? 0 : 1, 0, local_dest, 511, 65535));
+    wait_core(600);
+    overrun_interval("streams enabled", 2);
+  endtask

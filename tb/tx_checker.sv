@@ -11,6 +11,8 @@
   longint tx_through_packets [2] = '{0, 0};
   longint tx_local_packets [2] = '{0, 0};
   int core_reset_cycles = 0;
+  bit tx_either_first [2] = '{1'b0, 1'b0};     // next word is the first payload word of an optional packet
+  int tx_forwarded [logic [63:0]];              // optional packets seen, by first payload word
 
   function automatic ring_word_t tx_word(int r);
     ring_word_t word;
@@ -48,6 +50,7 @@
     void'(through_expect[r].pop_front());
     void'(through_time[r].pop_front());
     void'(through_measure[r].pop_front());
+    void'(through_optional[r].pop_front());
   endfunction
 
   // Drops the rest of an expected packet that a reset cut, up to the next header.
@@ -56,6 +59,7 @@
       void'(through_expect[r].pop_front());
       void'(through_time[r].pop_front());
       void'(through_measure[r].pop_front());
+      void'(through_optional[r].pop_front());
     end while (through_expect[r].size() > 0 && !through_expect[r][0].start);
   endfunction
 
@@ -66,6 +70,7 @@
   function automatic void tx_header(int r, ring_word_t word);
     forever begin
       if (through_expect[r].size() > 0 && through_expect[r][0] === word) begin
+        tx_either_first[r] = through_optional[r][0];
         through_pop(r, 1'b1);
         tx_open[r] = 1'b1;
         tx_local[r] = 1'b0;
@@ -78,6 +83,11 @@
         tx_local_words[r].delete();
         tx_local_words[r].push_back(word.data);
         return;
+      end
+      // An optional packet that does not come next was taken off.
+      if (through_expect[r].size() > 0 && through_optional[r][0]) begin
+        drop_cut_packet(r);
+        continue;
       end
       if (!in_resync(r)) break;
       drop_cut_packet(r);
@@ -107,6 +117,7 @@
       return;
     end
     if (through_expect[r].size() > 0 && through_expect[r][0] === word) begin
+      if (tx_either_first[r]) tx_forwarded[word.data] = tx_forwarded.exists(word.data) ? tx_forwarded[word.data] + 1 : 1;
       through_pop(r, 1'b1);
     end else if (word.idle && word.last && (through_expect[r].size() == 0 || in_resync(r))) begin
       // A reset cut this packet, and the switch closed it with an abort.
@@ -157,6 +168,7 @@
       return;
     end
     tx_inside(r, word);
+    tx_either_first[r] = 1'b0;
   endfunction
 
   always @(negedge clk_core) begin
@@ -177,7 +189,8 @@
   function automatic void check_through_drained(string where);
     /* verilator unroll_disable */
     for (int r = 0; r < 2; r++) begin
-      while (through_expect[r].size() > 0 && through_time[r][0] < tx_resync_until[r]) drop_cut_packet(r);
+      while (through_expect[r].size() > 0 && (through_time[r][0] < tx_resync_until[r] || through_optional[r][0]))
+        drop_cut_packet(r);
       if (through_expect[r].size() > 0)
         fail($sformatf("%s: %0d through words never left tx%s, first %s", where, through_expect[r].size(),
                        r ? "b" : "a", word_text(through_expect[r][0])));

@@ -94,6 +94,22 @@ RTL changes after the freeze, each with its reason:
   discards them first and counts each in LATE. A reload no longer waits for a committed head.
   The reorder run gains the review's case and three more around it, which fail on the RTL
   before the fix.
+- The reorder writer (rtl/reorder_writer.sv) checked CONTROL.enable again a cycle after the
+  header decode had chosen take-off with it, so a CONTROL write clearing the enable between
+  the two lost the packet uncounted. Every header on the drop path is now written to a slot or
+  counted in SLOT_DROP. The policer (rtl/policer.sv) likewise decided at its last stage with
+  the enable of that cycle a packet that it had taken while enabled; the decision no longer
+  reads the enable, so the packet is passed or counted. Commit 2813f5f. The hops run now
+  ends with a sweep of four CONTROL changes against trains of packets for this bridge on both
+  rings, and of enable pulses against camera traffic; on the RTL before the fix it loses a
+  packet in several trials.
+- OVERRUN (rtl/cam_pixel_writer.sv, rtl/cam_packet_builder.sv) counted one loss however many
+  lines were lost while a camera FIFO stayed full, and none for a loss after which no word was
+  written. The pixel side now keeps a Gray count of lost lines, synchronized like the FIFO
+  pointers, and the core side counts OVERRUN from it, one count a line. Commit 2813f5f. The
+  policer run now ends with one-pixel lines at 0 to 4 clk_pix cycles of blanking on all four
+  cameras, each camera held to sent = passed + RATE_DROP + FULL_DROP + OVERRUN; on the RTL
+  before the fix camera 0 lost 4,229 lines at no blanking and OVERRUN counted 1,330.
 
 ## What is closed and what is open
 
