@@ -324,3 +324,18 @@ otherwise, and the scan controls free.
      - 0 after every route stage
      - 1,238,892 (sign-off placement)
      - signoff.rst ("Nine-stage flow from an empty folder, commit 3b65584")
+
+   * - layout of the enable and lost-line fixes
+     - commit 2813f5f RTL, flow of commit 143dbaa (leaves exits on a clean route)
+     - sign-off (every stage from an empty folder in two ``make views`` calls, ``make signoff``
+       on commit d07838e; sign-off command 2,509 s): SIGNOFF FAIL on routing, antenna, drc,
+       lvs, parasitics and electrical, all in the layout; own clock-tree check failed on
+       insertion at ss and clk_pix skew
+     - eco session (sign-off view): -1.386 before, +0.085 after; size session +0.116; +0.116
+       at sign-off
+     - -313.5 before eco; 0 at sign-off
+     - +0.044 at sign-off (ff, shift; func +0.058); 1,657 hold buffers (1.36%)
+     - 0
+     - 0 in every route stage; 2 opens, 3 shorts and 35 DRC shapes at sign-off
+     - 1,217,269 (sign-off placement)
+     - signoff.rst ("Layout of the enable and lost-line fixes, commit 2813f5f's RTL")

@@ -17,58 +17,60 @@ green, met4 gold; the notch is hatched).
 
 The design is **not signed off**, and release 1.0 has not been made (see "Release" below).
 
-All figures in this section and its table come from the `make signoff THREADS=14` run of
-the nine-stage flow of commit 3b65584, recorded in runs/signoff.rst under "Nine-stage flow
-from an empty folder, commit 3b65584". Every stage was built once, from an empty build folder
-in a fresh clone, on inputs equal to those of commit 3b65584. It was not one uninterrupted
-run of one checkout: the clone started on commit 712cb6b, the fixes of commits b0591f4 and
-392e719 were pulled into it before make reached the stages they change, and a second
-`make signoff` on commit 3b65584 built the last antenna stage, the final database and the
-views after the first version of that stage had failed. The sign-off command ran in one piece
-(2,946 s) and gave **SIGNOFF PASS**: 28 checks passed, and lock, frozen, rebuilt, levels,
-faults and record are not applicable. Of the 16 steps of `make signoff`, 15 passed; the own
-clock-tree check failed on insertion delay at ss alone (every domain). Commits after 3b65584
-change documents only.
+All figures in this section and its table come from the layout of the current RTL (commit
+2813f5f, which mends the CONTROL.enable re-check and the OVERRUN count), built from an empty
+build folder in a fresh clone and signed off by `make signoff THREADS=14` on commit d07838e,
+recorded in runs/signoff.rst under "Layout of the enable and lost-line fixes, commit
+2813f5f's RTL". The layout took two `make views` calls: the first stopped in the leaves
+stage on a script fault that commit 143dbaa fixed, and the second built the rest; `make
+signoff` then found the layout up to date. The sign-off command ran in one piece (2,509 s)
+and gave **SIGNOFF FAIL**: 22 checks passed, and routing, antenna, drc, lvs, parasitics and
+electrical failed. Every failure is in the layout: two clock-tree nets between delay cells
+came out of the antenna stage's route open at their drivers, one of them with shorts and
+off-grid shapes at one spot; one data net keeps a met3 antenna ratio of 417.49 against 400
+that four diode rounds did not cure; and the last diodes pushed 43 pins past the 1.5 ns
+slew limit at ss. Function, timing and clocks pass. Of the 16 steps of `make signoff`, 14
+passed; the own clock-tree check failed on insertion at ss (every domain) and on clk_pix
+skew at ss (0.716 ns). The last layout that passed the sign-off command is that of the RTL
+before commit 2813f5f (runs/signoff.rst, "Nine-stage flow from an empty folder, commit
+3b65584"); it no longer matches the RTL. Commits after d07838e change documents only.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | ring throughput at full load | at least 995 per mille | 996 | sign-off `bench`, run above |
 | through latency, nothing inserted | at most 11 core cycles | 10 | same |
 | bench runs passing | 12 of 12 | 12 of 12 (19 of 19 items) | same |
-| coverage | 90% of lines and branches | 98.3% of lines, 95.7% of branches | sign-off `coverage` |
+| coverage | 90% of lines and branches | 98.5% of lines, 96.2% of branches | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | sign-off `mutants` |
-| standard cells | about 37,000 (ceiling 74,000) | 85,199 synthesized, 107,074 placed (80,029 without buffers and ties) | sign-off `size`, `placement` |
-| setup, func, ss_100C_1v60 | met | +0.126 ns | sign-off `slack` |
-| hold, func | met at every corner | +0.210 / +0.096 / +0.060 ns at ss / tt / ff | sign-off `slack` |
-| hold, shift | met at every corner | +0.167 / +0.081 / +0.057 ns at ss / tt / ff | sign-off `slack` |
-| recovery and removal | met | removal +0.121 ns (shift, ff, `rst_apb_n`) | sign-off `slack` |
-| hold and removal, per mode | met at every corner | func +0.210 / +0.096 / +0.060 ns, shift +0.167 / +0.081 / +0.057 ns at ss / tt / ff; SRAM-launched +5.837 ns or more (estimates) | `make hold-report` on the sign-off extraction (runs/hold.rst) |
-| hold buffers | under 8% of cell area | 1.48% (1,827 buffers, 18,288 um2 of 1,238,892 um2) | `make hold-report`, `make check-hold-buffers` |
-| clock-pin slew at tt | 150 ps | 133 ps, no pin over | sign-off `clocks` |
-| port-register window, func | 0.5 ns (pclk 0.6) | 0.26 ns clk_core, 0.34 ns clk_rxb, 0.12 ns clk_pix, at most 0.15 ns in the others (ss) | sign-off `clocks` |
-| port-register window, shift | 1.2 ns | 0.37 ns (ss) | sign-off `clocks` |
-| clock skew | 0.6 ns | clk_core 0.528 / 0.318 / 0.194 ns, clk_rxb 0.478 / 0.288 / 0.189 ns, clk_pix 0.390 / 0.220 / 0.148 ns at ss / tt / ff; others at most 0.234 ns | `make check-clock-tree` on the sign-off extraction |
-| clock insertion | 3.5 ns | 5.40 to 6.09 ns at ss (miss), 3.15 to 3.43 ns at tt, 2.09 to 2.23 ns at ff | same |
-| electrical | no slew, capacitance or fanout miss | none at any corner in either mode | sign-off `electrical` |
+| standard cells | about 37,000 (ceiling 74,000) | 85,456 synthesized, 107,978 placed (80,336 without buffers and ties) | sign-off `size`, `placement` |
+| setup, func, ss_100C_1v60 | met | +0.116 ns | sign-off `slack` |
+| hold, func | met at every corner | +0.339 / +0.146 / +0.058 ns at ss / tt / ff | sign-off `slack` |
+| hold, shift | met at every corner | +0.285 / +0.116 / +0.044 ns at ss / tt / ff | sign-off `slack` |
+| recovery and removal | met | removal +0.010 ns (shift, ff, `rst_apb_n`) | sign-off `slack` |
+| hold buffers | under 8% of cell area | 1.36% (1,657 buffers, 16,586 um2 of 1,217,269 um2) | `make check-hold-buffers` |
+| clock-pin slew at tt | 150 ps | 122 ps, no pin over | sign-off `clocks` |
+| port-register window, func | 0.5 ns (pclk 0.6) | 0.13 ns clk_core, 0.19 ns clk_rxb, 0.22 ns clk_pix, at most 0.11 ns in the others (ss) | sign-off `clocks` |
+| port-register window, shift | 1.2 ns | 0.81 ns (ss) | sign-off `clocks` |
+| clock skew | 0.6 ns | clk_core 0.508 / 0.322 / 0.201 ns, clk_pix 0.716 (miss) / 0.398 / 0.260 ns, clk_rxb 0.374 / 0.212 / 0.134 ns at ss / tt / ff; others at most 0.160 ns | `make check-clock-tree` on the sign-off extraction |
+| clock insertion | 3.5 ns | 5.16 to 5.95 ns at ss (miss), 2.87 to 3.36 ns at tt, 1.88 to 2.17 ns at ff | same |
+| electrical | no slew, capacitance or fanout miss | 43 pins over the slew limit at ss in each mode (worst 1.599 ns against 1.5) and 2 over their capacitance limit (miss); none at tt and ff | sign-off `electrical` |
 | global-route overflow | none before detailed routing | 0 in the global-route stage's final report | global-route stage of the run above |
-| detailed-route violations | none | 0 after every route stage | route stages, sign-off `routing` |
-| antennas | none | 0 | sign-off `antenna` |
-| static IR drop | 3% per rail | 0.83% VDD, 0.63% VSS | sign-off `ir` |
-| DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
-| scan chains | 8, shift through each | 8 of 2,796 to 2,797 flops, pass | `make check-scan-shift` |
-| RTL against synthesized netlist | every point proved | 25,541 of 25,541 (own Yosys proof), and the sign-off rtl check, 6 of 6 items | `make check-rtl-match`, sign-off `rtl` |
-| power | | 170.9 mW at tt on the bench workload | sign-off `power` |
+| detailed-route violations | none | 0 in every route stage's report; sign-off finds 2 opens and shorts on one net (miss) | route stages, sign-off `routing` |
+| antennas | none | 1 net, ratio 417.49 against 400 (miss) | sign-off `antenna` |
+| static IR drop | 3% per rail | 0.57% VDD, 0.63% VSS | sign-off `ir` |
+| DRC, LVS | clean | 35 DRC shapes and 2 opens and a short in LVS, all on the two open clock nets (miss) | sign-off `drc`, `lvs` |
+| scan chains | 8, shift through each | 8 of 2,807 to 2,808 flops, pass | `make check-scan-shift` |
+| RTL against synthesized netlist | every point proved | 25,637 of 25,637 (own Yosys proof), and the sign-off rtl check, 6 of 6 items | `make check-rtl-match`, sign-off `rtl` |
+| power | | 170.8 mW at tt on the bench workload | sign-off `power` |
 | die area | freeze box, 7.679 mm2 | 7.679 mm2 (3,278.88 by 2,341.92 um) | sign-off `goals` |
 
 ## Release
 
 Release 1.0 rests on one `make signoff` run from a clean checkout of the release commit, with
 `signoff run signoff/ring_switch.toml --release` on it if that run gives SIGNOFF PASS and the
-own checks pass. The last full run, that of commit 3b65584 above, gave SIGNOFF PASS, but the
-own clock-tree check failed on insertion delay at ss, and the run was not one uninterrupted
-`make signoff` of one checkout (see "Status"). So `--release` was not run and **1.0 is not
-signed off**: no release has been made. Every item in signoff/pending and under "Open" below
-stands against it.
+own checks pass. The last full run, that of the current RTL above, gave SIGNOFF FAIL on six
+layout checks, so `--release` was not run and **1.0 is not signed off**: no release has been
+made. Every item in signoff/pending and under "Open" below stands against it.
 
 ## RTL freeze
 
@@ -116,39 +118,42 @@ RTL changes after the freeze, each with its reason:
 Closed:
 - Specification, interface, integration notes and the design-review table (doc/), with the
   review of the revised clock distribution, SRAM interface and size (DR21 to DR25).
-- Full-size RTL of every unit, with the review's C7 fix; Murphi models of the ring protocol and
+  DR26, a fault in the forced-idle rule, is open.
+- Full-size RTL of every unit, with the review's C7 fix and the CONTROL.enable and OVERRUN
+  fixes of commit 2813f5f; Murphi models of the ring protocol and
   the descriptor pipeline (`make model`, outside CI); the Python reference model with its
   tests.
-- Self-checking bench of twelve runs, all passing, with coverage and mutants in CI.
+- Self-checking bench of twelve runs, all passing, with coverage and mutants in CI; the hops
+  run ends with the CONTROL sweep and the policer run with the lost-line intervals.
 - Constraints for `func` and `shift`, and our own flow stages from synthesis through
   placement, clock trees, shift-mode hold, global and detailed routing, ECO, antennas, GDS and
   hand-off views (`make views`).
 - Own checks in `make signoff`, each rejecting a faulty input of its own: floorplan and scan
   targets, four-state reset simulation, scan shift through all chains, hold-buffer area,
   insertion delay and skew per domain at three corners, IR feed points, and the match of the
-  RTL and the synthesized netlist (Yosys equivalence, 25,541 of 25,541 points proved in
-  266 s on the run above). The hold report
+  RTL and the synthesized netlist (Yosys equivalence, 25,637 of 25,637 points proved in
+  293 s on the run above). The hold report
   (`make hold-report`) gives hold per mode and corner and the hold buffers by stage. It had
   read two port paths up to 43 ps below the sign-off figures, because it read the constraints
   before the parasitics and so chose another reference register for the port budgets; since
   commit a987d4a it reads them in the sign-off command's order and gives the sign-off figures
-  at tt and ff on the database above (runs/hold.rst).
+  at tt and ff on the database of the run of commit 3b65584 (runs/hold.rst).
 
 - `make signoff` from a fresh checkout with an empty build folder, end to end in one piece
   (4 h 23 min, commit a987d4a, on the flow of that time). The chain after the detailed route
   has since been cut from twenty stages to nine (commit 712cb6b), so that such a run fits a
-  working session: the run above built every stage from an empty folder in about 3 h 40 min
-  of layout with another layout run beside it, and the sign-off command took 49 min. Its
-  stages from eco to size gave the same figures, line for line, as a second build of them on
-  copied stages. Each layout stage runs at a fixed thread count, so that a run rebuilds the
-  recorded layout.
+  working session: the run above built every stage from an empty folder in about 3 h 35 min
+  of layout (two `make views` calls, 24 minutes apart), and the sign-off command took 42 min.
+  On the run of commit 3b65584 the stages from eco to size gave the same figures, line for
+  line, as a second build of them on copied stages. Each layout stage runs at a fixed thread
+  count, so that a run rebuilds the recorded layout.
 
 - Global-route overflow: the global-route stage had left 148 one-track overflows (64 of its 75
   congested gcells along the top edge of the south data SRAMs), because the pin access
   analysis before the route made the global router put those SRAMs' top pins in the gcell
   inside the macro (runs/routing.rst, "Access points of the data SRAMs' pins"). The stage now
   routes without it, with up to 50 rip-up iterations, and stops on any overflow: the layout
-  above routed with none, both before and after the stage's repair.
+  above routed with none.
 
 - The sign-off rtl check: its verdict on the earlier netlists changed with the draw, because
   172 flops were named after a port or alias wire rather than their register. Synthesis now
@@ -175,47 +180,72 @@ Closed:
   base case, it does not compare clock pins, and it judges the synthesized netlist, not the
   final one.
 
-Also closed, on the run above: setup and hold in both modes at all three corners, electrical
-limits at every corner, clock-pin slew and the port-register windows in both modes, antennas,
-routing with no violation, DRC, LVS, static IR drop, crossings, and the die area on the
-RTL-freeze box. Skew is within 0.6 ns in every domain at every corner (clk_core 0.528 ns at
-ss), and insertion is within 3.5 ns in every domain at tt and ff (clk_core 3.427 ns at tt).
-The clock-tree stage cuts leaves wider than 200 um by location and puts the short domains'
+Also closed, on the run above: setup and hold in both modes at all three corners, clock-pin
+slew and the port-register windows in both modes, static IR drop, crossings (the lost-line
+counts among the synchronised Gray counts), placement, and the die area on the RTL-freeze
+box. Insertion is within 3.5 ns in every domain at tt and ff (clk_core 3.360 ns at tt). The
+clock-tree stage cuts leaves wider than 200 um by location and puts the short domains'
 port-register leaves into their window; after routing, a leaf-slew stage and three skew rounds
 on a max-RC extraction follow the first ECO round and its diodes, the last of them giving one
 delay cell to each leaf more than 0.45 ns below the latest (runs/clock_tree.rst,
 runs/signoff.rst). Repair works to 10% under the slew and capacitance limits after the tree
 and in the first ECO round; the last round (flow/size.tcl) sizes drivers and repairs setup in
-the sign-off view and hold with the scan controls free.
+the sign-off view and hold with the scan controls free. Antennas, routing, DRC, LVS and the
+electrical limits were clean on the run of commit 3b65584 and fail on the run above.
 
 Open:
+- The layout of the current RTL fails sign-off in six layout checks (see "Status"):
+  - two clk_core nets between the clock-tree stage's delay cells
+    (`clock_delay_11_net35138` and `clock_delay_14_net35141`) are open at their drivers, and
+    the first shorts to VDD and to two enable nets of the ring A transit buffer near
+    (1,695, 1,487) um with off-grid shapes (routing, lvs, drc, parasitics). The antenna stage
+    routes every net with a non-default rule again at the default rule, and these came out of
+    it broken while every route stage reported 0 violations; no stage checks for opens;
+  - one data net (`net25872`, 14 FIFO-word flops of camera 1 on one `buf_2` over 190 um)
+    keeps a met3 antenna ratio of 417.49 against 400 after four diode rounds, each of which
+    moved it by about 1; it needs its far sinks on a buffer of their own or a hop to met4;
+  - 43 pins over the 1.5 ns slew limit at ss (worst 1.599 ns) and 2 over their capacitance
+    limit, on `u_policer.table_word[11]` and a wire buffer: the size stage sizes before
+    antenna2, whose diodes then load those nets.
+- A fault in the forced-idle rule (design review, DR26): an upstream switch 200 ppm faster
+  that postpones its idles can send runs at the 4,095-word limit back to back, which overflow
+  the transit buffer in about the fourth run. The reservation cap bounds rates, not the bursts
+  that keep a hop saturated that long. It is found by reasoning and not covered by a bench run.
 - Scan enable in the flow's own timing: the tree that the global stage builds for scan_en
   before placement follows netlist order. On the flat-read netlist its farthest flop sat 17
   buffers and 11.5 ns from the port at placement (8 buffers and 8.7 ns on the earlier
   netlist), and with the scan controls free the paths from scan_en to flops of the other
-  clocks stay about 1 ns short (-0.817 ns at the first ECO round of the run above). Sign-off
-  holds scan_en constant in both modes and does not time these paths; since commit 712cb6b the
-  ECO rounds repair setup in the sign-off view and only hold with the controls free, so these
-  paths no longer steer the repair. A rebuild of the tree by location at placement, with
-  strong buffers only, gave 9.2 ns on a trial and is not in the flow.
-- Insertion delay: no domain meets 3.5 ns at the slow corner (5.40 to 6.09 ns on the sign-off
-  extraction of the run of commit 3b65584), since the stages above the taps drive 300 to
-  900 um arms at 0.5 to 1.0 ns each and the far registers lie 3.7 mm from the clk_core pin
-  (runs/clock_tree.rst). At tt every domain is within 3.5 ns (clk_core 3.427 ns), at ff under
-  2.3 ns (signoff/pending, row "clock-tree").
-- Skew margins at ss: clk_core 0.528 ns and clk_rxb 0.478 ns against 0.6 ns. clk_rxb's rose
-  from 0.23 ns on the run of commit aebc5ba: the first skew round hung ten late leaves on one
-  new feed, which left them late.
-- Setup margin: +0.126 ns at ss on the run of commit 3b65584 (a descriptor read-data path);
-  hold at ff +0.057 ns (shift) and +0.060 ns (func).
+  clocks stay about 1 ns short (-0.817 ns at the first ECO round of the run of commit
+  3b65584). Sign-off holds scan_en constant in both modes and does not time these paths;
+  since commit 712cb6b the ECO rounds repair setup in the sign-off view and only hold with
+  the controls free, so these paths no longer steer the repair. A rebuild of the tree by
+  location at placement, with strong buffers only, gave 9.2 ns on a trial and is not in the
+  flow.
+- Insertion delay: no domain meets 3.5 ns at the slow corner (5.16 to 5.95 ns on the sign-off
+  extraction of the run above), since the stages above the taps drive 300 to 900 um arms at
+  0.5 to 1.0 ns each and the far registers lie 3.7 mm from the clk_core pin
+  (runs/clock_tree.rst). At tt every domain is within 3.5 ns (clk_core 3.360 ns), at ff under
+  2.2 ns (signoff/pending, row "clock-tree").
+- Skew at ss: clk_pix 0.716 ns against 0.6 ns on the run above (its earliest sink, a
+  read-pointer synchronizer stage of camera 3, at 4.731 ns against a mean of 5.256 ns);
+  clk_core 0.508 ns.
+- Setup margin: +0.116 ns at ss on the run above (a descriptor read-data path); hold at ff
+  +0.044 ns (shift) and +0.058 ns (func); removal +0.010 ns (shift, ff, `rst_apb_n`).
+- flow/antenna.tcl ends with a top-level `return` when its check finds nothing, which fails
+  when the antenna stage runs it as a script (antenna2 sources it, where the return works).
+  No antenna stage has yet met a clean route. The leaves stage had the same fault and met
+  that case on the run above (fixed in commit 143dbaa).
+- Mutants: the default draw passes (27 of 30, 18 of 20 in control), and its survivors are in
+  code older than the current RTL change (a counter's carry, the reorder half of
+  clear_busy, a committed-clear select, the scheduler's room test, and the camera buffer
+  state, which a core reset during a taken buffer would leave stale). A draw with seed 2
+  catches 20 of 30.
 - The flow's ECO stages: the first round (flow/eco.tcl) buffers on the routed database, where a
   new net has no parasitics until it is routed; on the run of commit 3b65584 seven of its
   ``clkbuf_1`` wire buffers came out at up to 4.18 ns of slew, and the last round sized them
   to ``clkbuf_4``. flow/eco.tcl and flow/size.tcl share their extraction and rerouting code,
   and flow/trim3.tcl shares that of flow/trim.tcl (the duplicates listing); they were left
   as they are, since they are inputs of the recorded layout's stages.
-- The run above was not one uninterrupted `make signoff` of one checkout (see "Status"); a
-  run of a landed commit in one piece, which on this flow fits a working session, is next.
 - No release has been made (see "Release").
 - Metal fill is left to the chip: the stream's layer map puts fill on the wrong layers.
 - The cell count is more than twice the estimate, because storage is in flops and the reorder
@@ -226,7 +256,7 @@ Open:
   load 30 minutes (1,829 s, 6 of 6 steps passed), and `make ci` on a fresh clone of commit
   9a8e350 with an empty HOME 32 minutes (1,948 s, 6 of 6; flow lane 1,846 s, function checks
   363 s, early run 102 s); the CI run of commit be03ccf took 40 minutes (2,398 s), and `make ci` on a fresh clone of commit
-  a289e85, with a layout run's sign-off finished beside it, 37 minutes (2,227 s, 6 of 6; flow lane 2,124 s). The flow lane is
+  a289e85, with a layout run's sign-off finished beside it, 37 minutes (2,227 s, 6 of 6; flow lane 2,124 s), and the CI run of commit f6ce38e 38 minutes (2,270 s). The flow lane is
   the limit (28 minutes on a80e502, most of it the routability-driven global placement at
   eight threads); the function checks take 5 to 8 minutes beside it. The 20-minute aim is not
   met.
@@ -254,10 +284,9 @@ The function checks alone, without the layout:
 
 `make signoff` builds the layout and its views from a clean checkout, runs the sign-off
 command in full with our own checks beside it, and then the own checks that read the sign-off
-extraction (scripts/signoff_steps.sh). On the flow of commit 3b65584, built from an empty
-folder (runs/signoff.rst, "Nine-stage flow from an empty folder, commit 3b65584"), the layout
-took about 3 h 40 min with another layout run sharing the machine, and the sign-off command
-about 50 min at THREADS=14. Other
+extraction (scripts/signoff_steps.sh). On the layout of the current RTL, built from an empty
+folder (runs/signoff.rst, "Layout of the enable and lost-line fixes, commit 2813f5f's RTL"),
+the layout took about 3 h 35 min and the sign-off command 42 min at THREADS=14. Other
 targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds`,
 `make views`, `make hold-report`, `make model` (needs rumur). Each layout stage runs at a
 fixed thread count, the one that built the recorded layout (8 for synthesis up to placement,
