@@ -38,7 +38,7 @@ $(VIEWS) &: $(FLOW_BUILD)/views/key
 # that it ran with. Each layout stage therefore runs at the count that built the recorded
 # layout, whatever THREADS is; THREADS sets the sign-off command, the own checks and the views.
 STAGE_THREADS_8 := synth floorplan macros pins taps grid scan global place
-STAGE_THREADS_12 := cts shift groute droute eco antenna leaves trim trim2 trim3 size antenna2
+STAGE_THREADS_12 := cts shift groute droute eco antenna leaves insertion trim trim2 trim3 size antenna2
 STAGE_THREADS_14 := final
 stage_threads = $(strip $(if $(filter $(1),$(STAGE_THREADS_8)),8,$(if $(filter $(1),$(STAGE_THREADS_12)),12,\
   $(if $(filter $(1),$(STAGE_THREADS_14)),14,$(error no thread count for stage $(1))))))
@@ -97,14 +97,15 @@ $(eval $(call stage,cts,$(call stage_odb,place),flow/tree.tcl flow/leaf_cut.tcl)
 $(eval $(call stage,shift,$(call stage_odb,cts),flow/tree.tcl constraints/shift.sdc))
 $(eval $(call stage,groute,$(call stage_odb,shift),flow/tree.tcl))
 $(eval $(call stage,droute,$(call stage_odb,groute),flow/tree.tcl))
-# After the detailed route: one ECO round with the tie cells, its diodes, the clock-pin slew
-# and three skew rounds on the route, and a last round in the sign-off view that sizes and
-# repairs hold, with its diodes.
+# After the detailed route: one ECO round with the tie cells, its diodes, the clock-pin slew,
+# a round that takes delay out of the tree above the latest pins, three skew rounds on the
+# route, and a last round in the sign-off view that sizes and repairs hold, with its diodes.
 ROUTE_TCL := flow/tree.tcl flow/route.tcl flow/route_session.tcl flow/route_check.tcl flow/route_check.py
 $(eval $(call stage,eco,$(call stage_odb,droute),$(ROUTE_TCL) flow/extract.tcl))
 $(eval $(call stage,antenna,$(call stage_odb,eco),$(ROUTE_TCL)))
 $(eval $(call stage,leaves,$(call stage_odb,antenna),flow/leaf_slew.tcl flow/leaf_cut.tcl flow/extract.tcl $(ROUTE_TCL)))
-$(eval $(call stage,trim,$(call stage_odb,leaves),flow/trim_list.tcl flow/extract.tcl $(ROUTE_TCL)))
+$(eval $(call stage,insertion,$(call stage_odb,leaves),flow/insertion_list.tcl flow/extract.tcl $(ROUTE_TCL)))
+$(eval $(call stage,trim,$(call stage_odb,insertion),flow/trim_list.tcl flow/extract.tcl $(ROUTE_TCL)))
 $(eval $(call stage,trim2,$(call stage_odb,trim),flow/trim.tcl flow/trim_list.tcl flow/extract.tcl $(ROUTE_TCL)))
 $(eval $(call stage,trim3,$(call stage_odb,trim2),flow/trim_list.tcl flow/extract.tcl $(ROUTE_TCL)))
 $(eval $(call stage,size,$(call stage_odb,trim3),flow/extract.tcl $(ROUTE_TCL)))
