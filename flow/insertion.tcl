@@ -22,10 +22,9 @@ set stage_dir $::env(STAGE_DIR)
 # - otherwise the delay cell of the tree stage or the skew rounds nearest the root on the path
 #   whose own delay covers the excess comes out, if the earliest pin below it then stays
 #   within the skew limit of the limit.
-# A changed net is routed again whole, and on that layout the new route of the H-tree root's
-# net after the first round's split made the west half of clk_core 0.1 ns later. So each round
-# runs in a session of its own on the route of the one before, until a round finds no pin over
-# the limit or no step, for at most three rounds. The skew rounds after this stage then raise
+# A changed net is routed again whole, so a step can move pins that it does not aim at. So each
+# round runs in a session of its own on the route of the one before, until a round finds no pin
+# over the limit or no step, for at most three rounds. The skew rounds after this stage then raise
 # the leaves that came out early.
 if {[info exists ::env(INSERTION_ROUND)]} {
     set limit 6.05
@@ -174,6 +173,11 @@ if {[info exists ::env(INSERTION_ROUND)]} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [$inst getPlacementStatus]
     }
+    # The incremental global route ignores the clock layer range: on the layout of commit
+    # a54f022's RTL it gave the H-tree root's net 34 met1 guides where the full route had given
+    # 7, one at each pin, and the detailed route then laid 772 um of it on met1. Every net
+    # routed again here is a clock net, so both ranges are the clock's for this route.
+    set_routing_layers -signal $clock_layers -clock $clock_layers
     global_route -start_incremental
     set touched {}
 
@@ -255,6 +259,7 @@ if {[info exists ::env(INSERTION_ROUND)]} {
     }
     puts "clock nets to route again: [llength $touched]"
     global_route -end_incremental -congestion_iterations 10 -allow_congestion
+    set_routing_layers -signal $signal_layers -clock $clock_layers
 
     # ROUTE
     set_placement_padding -masters $tie_master -left 0 -right 0
