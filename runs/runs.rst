@@ -356,3 +356,17 @@ otherwise, and the scan controls free.
      - 0 after every detailed route, and no open net in the route check after each
      - 1,240,949 (hold-buffer check)
      - signoff.rst ("Layout of the forced-idle mend, commit a54f022's RTL")
+   * - insertion round on the route
+     - commit a54f022 RTL, flow of commit fab4b42 (insertion stage after the leaf-slew
+       stage: H-tree node split and delay cells taken out above pins over 6.05 ns at ss)
+     - sign-off (stages up to leaves from the run above, insertion to antenna2 by ``make
+       route THREADS=15``, ``make signoff THREADS=15`` on commit fab4b42; sign-off command
+       3,494 s): SIGNOFF PASS; own clock-tree check failed on insertion at ss only (5.56 to
+       6.06 ns, from 5.56 to 6.24)
+     - size session +0.042 before and +0.097 after on its own extraction; +0.061 at sign-off
+     - 0 at sign-off
+     - +0.054 at sign-off (ff, func and shift); 1,753 hold buffers (1.41%)
+     - 0
+     - 0 after every detailed route, and no open net in the route check after each
+     - 1,240,928 (hold-buffer check)
+     - signoff.rst ("Insertion round on the route, commit fab4b42")

@@ -19,14 +19,17 @@ The layout of the current RTL passes the sign-off command (**SIGNOFF PASS**). Re
 not been made, and one target stands in signoff/pending (see "Release").
 
 All figures in this section and its table come from the layout of the current RTL (commit
-8b3d091, the forced-idle mend, with commit a54f022's comment), built from an empty build
-folder in a clone on the flow of commit a716ab7 and signed off by `make signoff THREADS=15`
-on that commit, recorded in runs/signoff.rst under "Layout of the forced-idle mend, commit
-a54f022's RTL". The layout took five `make route` calls, each stopped to put a flow change
-in before its stage began, and `make signoff` then built the views and ran the sign-off
-command (3,098 s) and the own checks. Of the 16 steps of `make signoff`, 15
-passed. The own clock-tree check failed on insertion at ss only (5.56 to 6.24 ns against
-3.5 ns, the item in signoff/pending); skew is within 0.6 ns in every domain at every corner. Commits after a716ab7 change documents and records only.
+8b3d091, the forced-idle mend, with commit a54f022's comment) on the flow of commit fab4b42,
+signed off by `make signoff THREADS=15` on that commit and recorded in runs/signoff.rst under
+"Insertion round on the route, commit fab4b42". Its stages up to the leaf-slew stage are
+those of the layout built from an empty folder on the flow of commit a716ab7 (same section
+file, "Layout of the forced-idle mend, commit a54f022's RTL"), whose keys the later flow
+leaves unchanged; `make route THREADS=15` built the stages from the insertion round to the
+last diode round, and `make signoff` the final stage, the views, the sign-off command
+(3,494 s) and the own checks. Of the 16 steps of `make signoff`, 15 passed. The own
+clock-tree check failed on insertion at ss only (5.56 to 6.06 ns against 3.5 ns, the item in
+signoff/pending); skew is within 0.6 ns in every domain at every corner. Commits after
+fab4b42 change documents and records only.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -35,17 +38,17 @@ passed. The own clock-tree check failed on insertion at ss only (5.56 to 6.24 ns
 | bench runs passing | 12 of 12 | 12 of 12 (19 of 19 items) | same |
 | coverage | 90% of lines and branches | 98.5% of lines, 96.2% of branches | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | sign-off `mutants` |
-| standard cells | about 37,000 (ceiling 74,000) | 85,277 synthesized, 108,221 placed (80,140 logic cells) | sign-off `size`, `placement` |
-| setup, func, ss_100C_1v60 | met | +0.023 ns | sign-off `slack` |
-| hold, func | met at every corner | +0.356 / +0.134 / +0.061 ns at ss / tt / ff | sign-off `slack` |
-| hold, shift | met at every corner | +0.356 / +0.134 / +0.061 ns at ss / tt / ff | sign-off `slack` |
-| recovery and removal | met | met; no removal or recovery path below the hold figure of +0.061 ns | sign-off `slack` |
-| hold buffers | under 8% of cell area | 1.41% (1,751 buffers, 17,527 um2 of 1,240,949 um2) | `make check-hold-buffers` |
+| standard cells | about 37,000 (ceiling 74,000) | 85,277 synthesized, 108,216 placed (80,140 logic cells) | sign-off `size`, `placement` |
+| setup, func, ss_100C_1v60 | met | +0.061 ns | sign-off `slack` |
+| hold, func | met at every corner | +0.351 / +0.144 / +0.054 ns at ss / tt / ff | sign-off `slack` |
+| hold, shift | met at every corner | +0.351 / +0.144 / +0.054 ns at ss / tt / ff | sign-off `slack` |
+| recovery and removal | met | met; removal +0.094 ns at worst (shift, ff) | sign-off `slack` |
+| hold buffers | under 8% of cell area | 1.41% (1,753 buffers, 17,547 um2 of 1,240,928 um2) | `make check-hold-buffers` |
 | clock-pin slew at tt | 150 ps | 117 ps, no pin over | sign-off `clocks` |
-| port-register window, func | 0.5 ns (pclk 0.6) | 0.27 ns clk_rxb, 0.23 ns clk_core, 0.14 ns clk_rxa, 0.10 ns clk_pix, 0.03 ns pclk (ss) | sign-off `clocks` |
-| port-register window, shift | 1.2 ns | 0.39 ns (ss) | sign-off `clocks` |
-| clock skew | 0.6 ns | clk_core 0.549 / 0.347 / 0.222 ns, clk_rxb 0.378 / 0.225 / 0.145 ns, clk_pix 0.372 / 0.207 / 0.135 ns at ss / tt / ff; others at most 0.227 ns | `make check-clock-tree` on the sign-off extraction |
-| clock insertion | 3.5 ns | 5.56 to 6.24 ns at ss (miss), 3.25 to 3.49 ns at tt, 2.14 to 2.27 ns at ff | same |
+| port-register window, func | 0.5 ns (pclk 0.6) | 0.26 ns clk_rxb, 0.18 ns clk_core, 0.14 ns clk_rxa, 0.10 ns clk_pix, 0.03 ns pclk (ss) | sign-off `clocks` |
+| port-register window, shift | 1.2 ns | 0.32 ns (ss) | sign-off `clocks` |
+| clock skew | 0.6 ns | clk_core 0.581 / 0.311 / 0.206 ns, clk_pix 0.372 / 0.207 / 0.134 ns, clk_rxb 0.370 / 0.220 / 0.143 ns at ss / tt / ff; others at most 0.227 ns | `make check-clock-tree` on the sign-off extraction |
+| clock insertion | 3.5 ns | 5.56 to 6.06 ns at ss (miss), 3.25 to 3.37 ns at tt, 2.14 to 2.19 ns at ff | same |
 | electrical | no slew, capacitance or fanout miss | none in either mode at any corner | sign-off `electrical` |
 | global-route overflow | none before detailed routing | 0 in the global-route stage's final report | global-route stage of the run above |
 | detailed-route violations | none | 0 after every detailed route, and no open net in the route check after each | route stages, sign-off `routing` |
@@ -54,7 +57,7 @@ passed. The own clock-tree check failed on insertion at ss only (5.56 to 6.24 ns
 | DRC, LVS | clean | clean (236 KLayout rules; LVS 11 of 11 items) | sign-off `drc`, `lvs` |
 | scan chains | 8, shift through each | 8 of 2,807 to 2,808 flops, pass | `make check-scan-shift` |
 | RTL against synthesized netlist | every point proved | 25,639 of 25,639 (own Yosys proof), and the sign-off rtl check, 6 of 6 items | `make check-rtl-match`, sign-off `rtl` |
-| power | | 172.2 mW at tt on the bench workload | sign-off `power` |
+| power | | 172.3 mW at tt on the bench workload | sign-off `power` |
 | die area | freeze box, 7.679 mm2 | 7.679 mm2 (3,278.88 by 2,341.92 um) | sign-off `goals` |
 
 ## Release
@@ -134,8 +137,8 @@ Closed:
 - Own checks in `make signoff`, each rejecting a faulty input of its own: floorplan and scan
   targets, four-state reset simulation, scan shift through all chains, hold-buffer area,
   insertion delay and skew per domain at three corners, IR feed points, and the match of the
-  RTL and the synthesized netlist (Yosys equivalence, 25,637 of 25,637 points proved in
-  293 s on the run above). The hold report
+  RTL and the synthesized netlist (Yosys equivalence, 25,639 of 25,639 points proved in
+  451 s on the run above). The hold report
   (`make hold-report`) gives hold per mode and corner and the hold buffers by stage. It had
   read two port paths up to 43 ps below the sign-off figures, because it read the constraints
   before the parasitics and so chose another reference register for the port budgets; since
@@ -186,14 +189,30 @@ Closed:
 Also closed, on the run above: setup and hold in both modes at all three corners, clock-pin
 slew and the port-register windows in both modes, static IR drop, crossings (the lost-line
 counts among the synchronised Gray counts), placement, and the die area on the RTL-freeze
-box. Insertion is within 3.5 ns in every domain at tt and ff (clk_core 3.485 ns at tt). The
+box. Insertion is within 3.5 ns in every domain at tt and ff (clk_core 3.363 ns at tt). The
 clock-tree stage cuts leaves wider than 200 um by location and puts the short domains'
-port-register leaves into their window; after routing, a leaf-slew stage and three skew rounds
-on a max-RC extraction follow the first ECO round and its diodes, the last of them giving one
-delay cell, sized to the gap, to each leaf more than 0.45 ns below the latest
-(runs/clock_tree.rst, runs/signoff.rst). Repair works to 10% under the slew and capacitance
+port-register leaves into their window; after routing, a leaf-slew stage, an insertion round
+and three skew rounds on a max-RC extraction follow the first ECO round and its diodes. The
+insertion round (flow/insertion.tcl) takes delay out of the tree above each pin later than
+6.05 ns at ss: a second-level H-tree node with more than 0.6 ns of output slew gets a second
+buffer for its farthest load, or else a delay cell that covers the excess comes out, for up
+to three rounds. The last skew round gives one delay cell, sized to the gap, to each leaf more
+than 0.45 ns below the latest (runs/clock_tree.rst, runs/signoff.rst). Repair works to 10% under the slew and capacitance
 limits after the tree and in the first ECO round; the last round (flow/size.tcl) sizes drivers
 and repairs setup in the sign-off view and hold with the scan controls free.
+
+- Insertion at ss no later than the 6.09 ns listed before the forced-idle mend's layout: that
+  layout gave 5.56 to 6.24 ns. Measured stage by stage, its latest pins were as late on the
+  detailed route of the droute stage (6.24 ns) as at sign-off, so none of the flow changes
+  after that stage moved them, and the groute stage's first global route, before its changed
+  repair, already gave the east taps their late arrivals. The tree stage aims every leaf at
+  the latest one, and on the new placement the H-tree node over taps 8 to 11 (0.82 ns of
+  output slew) and gate tap 1's delay chain held the latest clk_core pins, and clk_rxb's root
+  chain its latest. The
+  insertion round (commits dbb6267, d5d314f, fab4b42) gave 5.56 to 6.06 ns on the run above
+  (runs/signoff.rst, "Insertion round on the route, commit fab4b42"). Its incremental global
+  route keeps the clock nets on met3 and met4, which the router's incremental mode does not
+  do by itself.
 
 - Antennas, routing, DRC, LVS, parasitics and electrical, which failed on the layout of
   commit 2813f5f's RTL, are clean on the run above. Every detailed route is now followed by a
@@ -226,19 +245,31 @@ Open:
   free: on that placement it stopped on these paths at -2.583 ns and went on. A rebuild of the tree by
   location at placement, with strong buffers only, gave 9.2 ns on a trial and is not in the
   flow.
-- Insertion delay: no domain meets 3.5 ns at the slow corner (5.56 to 6.24 ns on the sign-off
+- Insertion delay: no domain meets 3.5 ns at the slow corner (5.56 to 6.06 ns on the sign-off
   extraction of the run above), since the stages above the taps drive 300 to 900 um arms at
   0.5 to 1.0 ns each and the far registers lie 3.7 mm from the clk_core pin
-  (runs/clock_tree.rst). At tt every domain is within 3.5 ns (clk_core 3.485 ns), at ff under
-  2.3 ns (signoff/pending, row "clock-tree").
-- Setup margin: +0.023 ns at ss on the run above (the reorder pipeline's p2-to-p3 paths,
-  which cross nets of 900 um and more); the eco stage's repair stopped at -0.750 ns on the
-  extraction of the route before it, and the size stage found -0.014 ns on its own and
-  sized to +0.013 ns. Hold at ff +0.061 ns.
+  (runs/clock_tree.rst). At tt every domain is within 3.5 ns (clk_core 3.363 ns), at ff under
+  2.2 ns (signoff/pending, row "clock-tree"). The earliest domain, pclk, is at 5.56 ns, 0.16 ns
+  later than on the run of commit 3b65584; the insertion round only acts on pins over its
+  limit.
+- clk_core skew at ss is 0.581 ns against 0.6 ns on the run above (0.549 ns before the
+  insertion round): tap 11 came out 0.59 ns earlier after the split, and the skew rounds
+  brought it back into their windows; the earliest pin, an SRAM clock pin, moved 0.14 ns
+  earlier in the sizing and diode stages after the last skew round. The insertion round's
+  third round is not measured by the stage, and its limit of 6.05 ns left the latest pin at
+  6.06 ns at sign-off, 0.03 ns under the figure listed before.
+- The incremental global route of the other ECO stages (eco, leaves, the skew rounds, size,
+  the repair after the diode rounds) also ignores the clock layer range; only the insertion
+  round sets it. The stages' clock nets were not measured for it beyond the H-tree nets.
+- Setup margin: +0.061 ns at ss on the run above (``scan_in[7]`` to a clk_pix flop's scan
+  input, timed in func mode from the clk_core port budget); on the layout of commit a716ab7's
+  flow the eco stage's repair stopped at -0.750 ns on the extraction of the route before it,
+  and on the run above the size stage found +0.042 ns on its own extraction and sized to
+  +0.097 ns. Hold at ff +0.054 ns.
 - The diode stage's repair holds nets with diodes to 1.35 ns, so each of its rounds found a
   few nets between 1.35 and 1.5 ns again; on the run above it ended at its limit of four
-  repairs after 96 minutes, with its last route (one buffered net) not checked for antennas
-  by the stage. The final stage and sign-off found none.
+  repairs after 79 minutes (96 on the run before), with its last route not checked for
+  antennas by the stage. The final stage and sign-off found none.
 - Mutants: the default draw passes (27 of 30, 18 of 20 in control), and its survivors are in
   code older than the current RTL change (a counter's carry, the reorder half of
   clear_busy, a committed-clear select, the scheduler's room test, and the camera buffer
@@ -250,8 +281,11 @@ Open:
   to ``clkbuf_4``. flow/eco.tcl, flow/size.tcl and flow/after_diodes.tcl share their
   extraction and rerouting code, flow/after_diodes.tcl shares its legalization with
   flow/leaves.tcl, flow/trim.tcl and flow/trim3.tcl, and flow/trim3.tcl shares its delay-cell
-  choice with flow/trim.tcl (the duplicates listing); they were left as they are, since they
-  are inputs of the recorded layout's stages.
+  choice with flow/trim.tcl (the duplicates listing). flow/insertion.tcl shares its
+  extraction, legalization and rerouting code with flow/trim.tcl, flow/trim3.tcl and
+  flow/leaves.tcl and its round loop with flow/antenna2.tcl, and flow/insertion_list.tcl its
+  opening with flow/trim_list.tcl and flow/leaf_slew.tcl. They were left as they are, since
+  they are inputs of the recorded layout's stages.
 - No release has been made (see "Release").
 - Metal fill is left to the chip: the stream's layer map puts fill on the wrong layers.
 - The cell count is more than twice the estimate, because storage is in flops and the reorder
@@ -291,8 +325,10 @@ The function checks alone, without the layout:
 `make signoff` builds the layout and its views from a clean checkout, runs the sign-off
 command in full with our own checks beside it, and then the own checks that read the sign-off
 extraction (scripts/signoff_steps.sh). On the layout of the current RTL, built from an empty
-folder (runs/signoff.rst, "Layout of the enable and lost-line fixes, commit 2813f5f's RTL"),
-the layout took about 3 h 35 min and the sign-off command 42 min at THREADS=14. Other
+folder in five calls (runs/signoff.rst, "Layout of the forced-idle mend, commit a54f022's
+RTL"), the layout took about 5.5 h and the sign-off command 52 min at THREADS=15; on the
+flow of commit fab4b42 the stages from the insertion round to the final stage took 2 h 40 min
+and the sign-off command 58 min. Other
 targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds`,
 `make views`, `make hold-report`, `make model` (needs rumur). Each layout stage runs at a
 fixed thread count, the one that built the recorded layout (8 for synthesis up to placement,
