@@ -197,8 +197,8 @@ insertion round (flow/insertion.tcl) takes delay out of the tree above each pin 
 6.05 ns at ss: a second-level H-tree node with more than 0.6 ns of output slew gets a second
 buffer for its farthest load, or else a delay cell that covers the excess comes out, for up
 to three rounds. The last skew round gives one delay cell, sized to the gap, to each leaf more
-than 0.45 ns below the latest (runs/clock_tree.rst, runs/signoff.rst). Repair works to 10% under the slew and capacitance
-limits after the tree and in the first ECO round; the last round (flow/size.tcl) sizes drivers
+than 0.45 ns below the latest (runs/clock_tree.rst, runs/signoff.rst). Repair works to 10%
+under the slew and capacitance limits after the tree and in the first ECO round; the last round (flow/size.tcl) sizes drivers
 and repairs setup in the sign-off view and hold with the scan controls free.
 
 - Insertion at ss no later than the 6.09 ns listed before the forced-idle mend's layout: that
@@ -208,11 +208,10 @@ and repairs setup in the sign-off view and hold with the scan controls free.
   repair, already gave the east taps their late arrivals. The tree stage aims every leaf at
   the latest one, and on the new placement the H-tree node over taps 8 to 11 (0.82 ns of
   output slew) and gate tap 1's delay chain held the latest clk_core pins, and clk_rxb's root
-  chain its latest. The
-  insertion round (commits dbb6267, d5d314f, fab4b42) gave 5.56 to 6.06 ns on the run above
-  (runs/signoff.rst, "Insertion round on the route, commit fab4b42"). Its incremental global
-  route keeps the clock nets on met3 and met4, which the router's incremental mode does not
-  do by itself.
+  chain its latest. The insertion round (commits dbb6267, d5d314f, fab4b42) gave 5.56 to
+  6.06 ns on the run above (runs/signoff.rst, "Insertion round on the route, commit
+  fab4b42"). Its incremental global route keeps the clock nets on met3 and met4, which the
+  router's incremental mode does not do by itself.
 
 - Antennas, routing, DRC, LVS, parasitics and electrical, which failed on the layout of
   commit 2813f5f's RTL, are clean on the run above. Every detailed route is now followed by a
@@ -258,10 +257,11 @@ Open:
   earlier in the sizing and diode stages after the last skew round. The insertion round's
   third round is not measured by the stage, and its limit of 6.05 ns left the latest pin at
   6.06 ns at sign-off, 0.03 ns under the figure listed before.
-- The incremental global route of the other ECO stages (eco, leaves, the skew rounds, size,
-  the repair after the diode rounds) also ignores the clock layer range; only the insertion
-  round sets it. The stages' clock nets were not measured for it beyond the H-tree nets.
-- Setup margin: +0.061 ns at ss on the run above (``scan_in[7]`` to a clk_pix flop's scan
+- The other ECO stages (eco, leaves, the skew rounds, size, the repair after the diode
+  rounds) route their changed nets with the same incremental global route, which does not
+  apply the clock layer range; only the insertion round sets it. Their clock nets were not
+  measured for it beyond the H-tree nets.
+- Setup margin: +0.061 ns at ss on the run above (`scan_in[7]` to a clk_pix flop's scan
   input, timed in func mode from the clk_core port budget); on the layout of commit a716ab7's
   flow the eco stage's repair stopped at -0.750 ns on the extraction of the route before it,
   and on the run above the size stage found +0.042 ns on its own extraction and sized to
