@@ -296,7 +296,7 @@ Open:
   load 30 minutes (1,829 s, 6 of 6 steps passed), and `make ci` on a fresh clone of commit
   9a8e350 with an empty HOME 32 minutes (1,948 s, 6 of 6; flow lane 1,846 s, function checks
   363 s, early run 102 s); the CI run of commit be03ccf took 40 minutes (2,398 s), and `make ci` on a fresh clone of commit
-  a289e85, with a layout run's sign-off finished beside it, 37 minutes (2,227 s, 6 of 6; flow lane 2,124 s), the CI run of commit f6ce38e 38 minutes (2,270 s), and `.ci/run` on a fresh clone of commit 051fd12 with an empty HOME 36 minutes (2,176 s, 6 of 6; flow lane 2,056 s, function checks 594 s). The flow lane is
+  a289e85, with a layout run's sign-off finished beside it, 37 minutes (2,227 s, 6 of 6; flow lane 2,124 s), the CI run of commit f6ce38e 38 minutes (2,270 s), `.ci/run` on a fresh clone of commit 051fd12 with an empty HOME 36 minutes (2,176 s, 6 of 6; flow lane 2,056 s, function checks 594 s), and `.ci/run` on a fresh clone of commit 87b6eaf with an empty HOME 41 minutes (2,431 s, 6 of 6; function checks 871 s). The flow lane is
   the limit (28 minutes on a80e502, most of it the routability-driven global placement at
   eight threads); the function checks take 5 to 8 minutes beside it. The 20-minute aim is not
   met.
